@@ -1,0 +1,18 @@
+// Clock gate
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  // Gate the clock, open in test mode
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_mode),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -52,7 +52,8 @@ and the bench prints the case's identifier with each check.
        average with its sign flipped.
      - medium
      - Each component saturates at plus or minus (2^31 - 1), and the result tag marks it.
-     - ``saturation``: the saturated value and the tag for that case, positive and negative
+     - ``saturation``: the saturated value and the tag for that case, positive and negative, each component
+       of each ratio saturated alone, and exact ratios with abs(a)^2 at every bit position from 16 to 45
    * - DR6
      - A frame that starts one ring cycle after the ring reset is released loses its first bytes in the
        reset synchronizer, and a data byte is taken as the header.
@@ -88,7 +89,8 @@ and the bench prints the case's identifier with each check.
        under the new point.
      - high
      - After lock the sequencer discards T/2 + 2 outputs before it counts the K settled ones.
-     - ``settle``: a new point with a different amplitude at R = 256, whose result is the new point's
+     - ``settle``: a new point with a different amplitude at R = 256, whose result is the new point's, and
+       points whose reference turns inside and outside the slope threshold
    * - DR11
      - A reset of one domain clears bridge flops asynchronously while running logic in the other domain
        samples them, so a register write can land with part of its address or data cleared.

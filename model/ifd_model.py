@@ -2,7 +2,8 @@
 """Bit-exact model of the IF detector data path and of its ring frames.
 
 The functions follow the data path formulas of the specification: NCO table and lookup, mixer, CIC with
-its output scaling, FIR, ratio, averaging with the empty marker, leveling, and the ring frame encoding.
+its output scaling, FIR, ratio with the clip of each step, averaging with the empty marker, leveling, the
+ideal phase slope that the settle detector sees, and the ring frame encoding.
 
 Steady state. The bench compares results exactly only where they do not depend on the unknown decimation
 phase. A tone at the ADC and the LO both repeat every P samples, with P a power of two that divides 16 and
@@ -146,28 +147,41 @@ def receiver_steady(samples, ftw, table, h, k):
 
 # Ratio
 
-def ratio(a, b, floor_value):
-    """Returns (real, imaginary, saturated, weak) of b / a."""
+def ratio_parts(a, b):
+    """Returns [(value, numerator clipped, result clipped)] for the real and imaginary part of b / a.
+
+    The reference must not be zero.
+    """
     a_i, a_q = a
     b_i, b_q = b
     den = a_i * a_i + a_q * a_q
-    if den == 0 or (den >> 16) < floor_value:
-        return 0, 0, False, True
     shift = 48 - den.bit_length()
     dn = ((den << shift) >> 24) & 0xFFFFFF
     recip = (1 << 48) // dn
     n_i = b_i * a_i + b_q * a_q
     n_q = b_q * a_i - b_i * a_q
-    clipped = False
     parts = []
     for n in (n_i, n_q):
         nn = (n << shift) >> 24
         nn_clip = sat(nn, 33)
         r = (nn_clip * recip) >> 24
         r_clip = sat(r, 32)
-        clipped = clipped or nn_clip != nn or r_clip != r
-        parts.append(r_clip)
-    return parts[0], parts[1], clipped, False
+        parts.append((r_clip, nn_clip != nn, r_clip != r))
+    return parts
+
+
+def ratio(a, b, floor_value):
+    """Returns (real, imaginary, saturated, weak) of b / a."""
+    den = a[0] * a[0] + a[1] * a[1]
+    if den == 0 or (den >> 16) < floor_value:
+        return 0, 0, False, True
+    parts = ratio_parts(a, b)
+    clipped = any(p[1] or p[2] for p in parts)
+    return parts[0][0], parts[1][0], clipped, False
+
+
+def denominator(a):
+    return a[0] * a[0] + a[1] * a[1]
 
 
 # Averaging
@@ -232,6 +246,22 @@ def level_sequence(trim, a, target, gain, low, high, count):
         trim = level_step(trim, a, target, gain, low, high)
         values.append(trim)
     return values
+
+
+# Settle detector
+
+PHASE_ERROR = 4
+
+
+def settle_slope(ftw_offset, k):
+    """Ideal phase slope of a tone at the LO frequency less ftw_offset, in 2^-16 turn per filter output.
+
+    The mixer output turns by -ftw_offset / 2^32 turn per sample, and a filter output comes every 2R
+    samples. Each phase is within PHASE_ERROR of the ideal one, so a slope is within 2 PHASE_ERROR.
+    """
+    turn = -ftw_offset * (2 << k)
+    assert turn % (1 << 16) == 0
+    return signed(turn >> 16, 16)
 
 
 # Ring frames

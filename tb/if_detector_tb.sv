@@ -804,11 +804,12 @@ module if_detector_tb;
   endtask
 
   // Waits for a full filter window, after which the outputs hold only samples after the set-up
+  // The first output after a FILTER write comes (T + 3)R cycles after it, so T + 4 windows suffice there.
   task automatic wait_steady();
     longint deadline;
     deadline = cycle + longint'(par[P_STEADY]);
-    if (deadline < filter_cycle + longint'(taps + 16) * rate)
-      deadline = filter_cycle + longint'(taps + 16) * rate;
+    if (deadline < filter_cycle + longint'(taps + 4) * rate)
+      deadline = filter_cycle + longint'(taps + 4) * rate;
     while (cycle < deadline)
       @(posedge core_clk);
   endtask
@@ -1541,15 +1542,17 @@ module if_detector_tb;
   endtask
 
   task automatic test_scaling();
-    section("scaling: DR9, full-scale tone and square wave at R = 32 and R = 4096");
+    string names [0:4];
+    section("scaling: DR9, full-scale tones and square waves at R = 4096 and R = 32, I and Q of every receiver");
     start_up();
     load_nco_table(1'b0);
     load_coefficients(2, 128);
+    names = '{"scale4096", "dc4096", "scale32", "dc32", "firsat"};
     for (int i = 0; i < 5; i++)
-      scale_case(i == 0 ? "scale32" : i == 1 ? "dc32" : i == 2 ? "firsat" : i == 3 ? "scale4096" : "dc4096",
-                 i < 3 ? 4 : 2);
+      scale_case(names[i], i < 2 ? 2 : 4);
   endtask
 
+  // Checks b1/a1 and the power of a1 in a forward run, then the power of a2 and b1/a2, b2/a2 in reverse
   task automatic scale_case(input string name, input int points);
     int first_beat;
     int first_trim;
@@ -1563,8 +1566,7 @@ module if_detector_tb;
     first_beat = beat_count;
     res_ready = 1'b1;
     ring_write(A_CTRL, par[P_CTRL] | RUN);
-    expect_stream(first_beat, 0, 2 * points, longint'(taps) * rate + longint'(points + 3) * 2 * rate + 2000,
-                  "DR9 ratio");
+    expect_stream(first_beat, 0, 2 * points, longint'(points + 3) * 2 * rate + 2000, "DR9 ratio over a1");
     check_trims(first_trim, points, 2 * rate, "DR9 abs(a)^2 of a1 through the trim step");
     stop_sequencer();
     ring_write(A_TARGET, par[P_EXTRA]);
@@ -1573,7 +1575,11 @@ module if_detector_tb;
     first_trim = trim_count;
     ring_write(A_CTRL, (par[P_CTRL] | REVERSE) & ~HOLD);
     check_trims(first_trim, points, 2 * rate, "DR9 abs(a)^2 of a2 through the trim step");
-    ring_write(A_CTRL, 32'h0);
+    first_beat = beat_count;
+    ring_write(A_CTRL, par[P_CTRL] | REVERSE | RUN);
+    expect_stream(first_beat, par[P_EXTRA + 1], 2 * points, longint'(points + 3) * 2 * rate + 2000,
+                  "DR9 ratio over a2");
+    stop_sequencer();
   endtask
 
   task automatic test_saturation();
@@ -1585,6 +1591,30 @@ module if_detector_tb;
                 i == 0 ? "DR5: b1 at -6 dBFS over a1 at -50 dBFS saturates, b2 does not" :
                 i == 1 ? "DR5: negative saturation of ratio 1" : "zero reference: weak, empty marker");
     overrange_case();
+    ratio_span();
+  endtask
+
+  // Ratios exact for references whose den has its top bit at every position, then saturation of each component
+  task automatic ratio_span();
+    int points;
+    load_case("ratio_span");
+    points = int'(par[P_SWEEP][8:0]) + 1;
+    section($sformatf("ratio range: %0d points, den with its top bit at %0d to %0d, %0d that saturate one component each",
+                      points, par[P_EXTRA], par[P_EXTRA + 1], par[P_EXTRA + 2]));
+    prepare("ratio_span", 1'b1);
+    source_defaults();
+    ack_max = 4;
+    drop_max = 4;
+    lock_max = 40;
+    res_ready = 1'b1;
+    run_sweep("ratio over the range of den", points);
+    for (int i = 0; i < 4; i++) begin
+      int beat;
+      beat = 2 * (points - 4 + i);
+      check(expected[1 + beat][65] == (i < 2) && expected[2 + beat][65] == (i >= 2),
+            $sformatf("DR5: point %0d saturates ratio %0d %s alone, tags %1h and %1h exact", points - 4 + i, i / 2,
+                      i % 2 == 0 ? "real" : "imaginary", expected[1 + beat][67:64], expected[2 + beat][67:64]));
+    end
   endtask
 
   task automatic hold_case(input string name, input string what);
@@ -1690,7 +1720,74 @@ module if_detector_tb;
     res_ready = 1'b1;
     run_sweep("DR10: the new point's value", 2);
     check(expected[3] != expected[1], "DR10: the two points differ, point 1 compared exactly");
+    slope_case("slope_in", "settled after K outputs");
+    slope_case("slope_out", "time-out on every point");
   endtask
+
+  // Runs a sweep whose LO is off the tone, so that the phase of every receiver turns at a steady slope
+  task automatic slope_case(input string name, input string outcome);
+    int first_beat;
+    int first_step;
+    int points;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    string what;
+    load_case(name);
+    what = $sformatf("settle on a reference turning by %0d units per output, threshold %0d, %s", par[P_EXTRA + 2],
+                     par[P_SETTLE][15:0], outcome);
+    section(what);
+    prepare(name, 1'b1);
+    source_defaults();
+    ack_max = 3;
+    drop_max = 3;
+    lock_max = 40;
+    res_ready = 1'b1;
+    ring_read(A_STATUS, status_before);
+    points = int'(par[P_SWEEP][8:0]) + 1;
+    first_beat = beat_count;
+    first_step = steps + 1;
+    entry_offset = 0 - steps;
+    ring_write(A_CTRL, par[P_CTRL] | RUN);
+    for (int i = 0; i < 2 * points; i++) begin
+      wait_beats(first_beat + i + 1, longint'(points) * 4 * rate * (taps + 60) + 40000, what);
+      compare_near(first_beat + i, expected[1 + i], what);
+    end
+    wait_idle(400000, status);
+    check(status[31:16] == status_before[31:16] + par[P_EXTRA + 1][15:0] && status[1] == par[P_EXTRA][0],
+          $sformatf("%s: STATUS %08h, %0d more time-outs, last point %s", what, status, par[P_EXTRA + 1],
+                    par[P_EXTRA][0] ? "settled" : "not settled"));
+    check(steps - first_step + 1 == points, $sformatf("%s: the source made %0d steps for %0d points", what,
+                                                      steps - first_step + 1, points));
+    check_output_counts(first_step, first_beat, points, par[P_OUTPUTS], what);
+  endtask
+
+  // Compares the tag exactly and each component within 1/64 of the expected magnitude
+  // The ratio of two receivers that turn together is the steady one, apart from rounding that moves with the phase.
+  task automatic compare_near(input int index, input logic [67:0] value, input string what);
+    logic [67:0] got;
+    longint tolerance;
+    longint error_real;
+    longint error_imag;
+    got = beat_log[index];
+    tolerance = (abs_value(value[63:32]) + abs_value(value[31:0])) >> 6;
+    error_real = abs_difference(got[63:32], value[63:32]);
+    error_imag = abs_difference(got[31:0], value[31:0]);
+    if (got[67:64] !== value[67:64] || error_real > tolerance || error_imag > tolerance)
+      fail($sformatf("%s: beat %0d is %s, expected %s within %0d", what, index, beat_text(got), beat_text(value),
+                     tolerance));
+    $display("  ok   %s: beat %0d %s, off by %0d and %0d of %0d allowed, tag exact", what, index, beat_text(got),
+             error_real, error_imag, tolerance);
+  endtask
+
+  function automatic longint abs_value(input logic [31:0] word);
+    return $signed(word) < 0 ? -longint'($signed(word)) : longint'($signed(word));
+  endfunction
+
+  function automatic longint abs_difference(input logic [31:0] first, input logic [31:0] second);
+    longint difference;
+    difference = longint'($signed(first)) - longint'($signed(second));
+    return difference < 0 ? -difference : difference;
+  endfunction
 
   task automatic test_transient();
     int first_beat;

@@ -142,8 +142,13 @@ def write_case(name, params, entries, beats=None, trims=None, extra=None):
 
 
 def sweep_case(name, k, coef_set, ftw, ctrl, points, sweeps, m, s, settle_count, settle, timeout,
-               floor_value, entries, level=(0, 0, 0x40004000, 0x4000)):
-    """entries[0] plays before the first step, entries[1 + sweep * points + point] after its step."""
+               floor_value, entries, level=(0, 0, 0x40004000, 0x4000), ftw_offset=0, settle_outputs=None,
+               extra=None):
+    """entries[0] plays before the first step, entries[1 + sweep * points + point] after its step.
+
+    With ftw_offset the LO runs that much above ftw, and the results are those of the LO at ftw.
+    settle_outputs overrides the outputs that the settle state takes.
+    """
     params = new_params()
     params[P_FILTER] = filter_word(k, coef_set)
     params[P_SWEEP] = (sweeps << 16) | (points - 1)
@@ -151,12 +156,14 @@ def sweep_case(name, k, coef_set, ftw, ctrl, points, sweeps, m, s, settle_count,
     params[P_SETTLE] = (settle_count << 16) | settle
     params[P_TIMEOUT] = timeout
     params[P_FLOOR] = floor_value
-    params[P_FTW] = ftw
+    params[P_FTW] = (ftw + ftw_offset) & model.MASK32
     params[P_TARGET], params[P_GAIN], params[P_CLAMP], params[P_TRIM] = level
     params[P_CTRL] = ctrl
     params[P_SET] = coef_set
     params[P_WORDS] = model.taps(k) // 2
-    params[P_OUTPUTS] = flush_outputs(k, min(settle_count, timeout) if timeout else settle_count, m)
+    if settle_outputs is None:
+        settle_outputs = min(settle_count, timeout) if timeout else settle_count
+    params[P_OUTPUTS] = flush_outputs(k, settle_outputs, m)
     buffers = model.PointBuffers()
     beats = []
     for sweep in range(sweeps):
@@ -164,11 +171,13 @@ def sweep_case(name, k, coef_set, ftw, ctrl, points, sweeps, m, s, settle_count,
             outputs = steady(entries[1 + sweep * points + p], ftw, coef_set, k)
             result = point(outputs, ctrl, floor_value)
             beats += buffers.update(p, [result] * (1 << m), m, s, sweep == 0)
-    write_case(name, params, entries, beats)
+    write_case(name, params, entries, beats, extra=extra)
     return beats
 
 
-def hold_case(name, k, coef_set, ftw, ctrl, m, s, floor_value, entries, count, level=None, extra=None):
+def hold_case(name, k, coef_set, ftw, ctrl, m, s, floor_value, entries, count, level=None, extra=None,
+              reverse_too=False):
+    """With reverse_too, count beats of a run with a2 as the reference follow the first count."""
     params = new_params()
     params[P_FILTER] = filter_word(k, coef_set)
     params[P_AVERAGE] = (s << 4) | m
@@ -183,6 +192,11 @@ def hold_case(name, k, coef_set, ftw, ctrl, m, s, floor_value, entries, count, l
     beats = []
     for index in range(count):
         beats += buffers.update(0, [result] * (1 << m), m, s, index == 0)
+    if reverse_too:
+        result = point(outputs, ctrl | CTRL_REVERSE, floor_value)
+        buffers = model.PointBuffers()
+        for index in range(count):
+            beats += buffers.update(0, [result] * (1 << m), m, s, index == 0)
     trims = None
     if level is not None:
         start, target, gain, low, high, number = level
@@ -227,6 +241,69 @@ def ring_frames():
         out = model.forwarded_frame(frames[index])
         words += [len(out)] + out + [0] * (39 - len(out))
     write_file("ring_frames.hex", 2, words)
+
+
+def ratio_span(ftw):
+    """One sweep whose reference levels put the top bit of den at every position from 16 to 45, then
+    four points that each saturate one component of one ratio in step 6 alone."""
+    first = entry_of(model.tone(3500, 0.1), model.tone(2000, 0.5), model.tone(1500, 0.7), model.tone(2500, -0.3))
+    references = []
+    level = 8191.0
+    while level >= 1:
+        references.append(model.tone(int(round(level)), 0.37 * len(references)))
+        level /= math.sqrt(2)
+    for amplitude, position in ((6, 1), (4, 0), (3, 1), (2, 0)):
+        pulse = [0] * model.PERIOD
+        pulse[position] = amplitude
+        references.append(pulse)
+    entries = [first]
+    tops = []
+    for index, a1 in enumerate(references):
+        size = max(abs(x) for x in a1)
+        b1 = model.tone(min(8191, 3 * size + 2), 0.9 - 0.41 * index)
+        b2 = model.tone(min(8191, max(1, size // 2)), -1.3 + 0.23 * index)
+        entries.append(entry_of(a1, model.tone(1000, 0.0), b1, b2))
+        tops.append(model.denominator(model.receiver_steady(a1, ftw, TABLE, SETS[0], 5)).bit_length() - 1)
+    assert sorted(tops) == list(range(16, 46))
+
+    # saturate r0 real, r0 imaginary, r1 real, r1 imaginary in turn, alternating the sign
+    weak_a = model.tone(45, 0.4)
+    a_out = model.receiver_steady(weak_a, ftw, TABLE, SETS[0], 5)
+    for index, turn in enumerate((0.0, -math.pi / 2, math.pi, math.pi / 2)):
+        strong = model.tone(7200, 0.4 + turn)
+        other = model.tone(90, 1.7 - index)
+        b1, b2 = (strong, other) if index < 2 else (other, strong)
+        entries.append(entry_of(weak_a, model.tone(1000, 0.0), b1, b2))
+        clips = [model.ratio_parts(a_out, model.receiver_steady(b, ftw, TABLE, SETS[0], 5)) for b in (b1, b2)]
+        flags = [(part[1], part[2]) for parts in clips for part in parts]
+        wanted = [(False, component == index) for component in range(4)]
+        assert flags == wanted, (index, flags)
+    points = len(entries) - 1
+    sweep_case("ratio_span", 5, 0, ftw, CTRL_LEVEL, points, 1, 0, 0, 1, 0xFFFF, 0, 0, entries,
+               extra=[min(tops), max(tops), 4])
+
+
+def settle_slopes(ftw):
+    """Sweeps whose reference turns at a steady slope, once within the threshold and once beyond it.
+
+    The slope is 2000 units per output, and the thresholds of 3000 and 1000 lie far outside the error
+    of 2 x 4 units that the CORDIC may add to a slope.
+    """
+    offset = 2000 * 1024
+    slope = model.settle_slope(offset, 5)
+    assert abs(slope) == 2000
+    first = entry_of(model.tone(3500, 0.1), model.tone(2000, 0.5), model.tone(1500, 0.7), model.tone(2500, -0.3))
+    entries = [first]
+    for index, (amplitude, b1, b2) in enumerate(((8000, 2500, 6000), (300, 3500, 4500), (40, 1000, 1500))):
+        entries.append(entry_of(model.tone(amplitude, 0.6 * index), model.tone(1000, 0.0),
+                                model.tone(b1, 1.0 - 0.7 * index), model.tone(b2, -2.0 + 0.9 * index)))
+    within = 3000
+    beyond = 1000
+    assert abs(slope) + 2 * model.PHASE_ERROR < within and abs(slope) - 2 * model.PHASE_ERROR > beyond
+    sweep_case("slope_in", 5, 0, ftw, CTRL_LEVEL, 3, 1, 0, 0, 4, within, 40, 0, entries, ftw_offset=offset,
+               settle_outputs=4, extra=[1, 0, abs(slope)])
+    sweep_case("slope_out", 5, 0, ftw, CTRL_LEVEL, 3, 1, 0, 0, 2, beyond, 6, 0, entries, ftw_offset=offset,
+               settle_outputs=6, extra=[0, 3, abs(slope)])
 
 
 def main():
@@ -359,26 +436,28 @@ def main():
         beats += model.PointBuffers().update(0, [point(steady(hs[e], fs8, 0, 5), 0, 0)], 0, 0, True)
     write_case("handshake", params, hs, beats)
 
-    # scaling: full-scale tone and square wave, and a full-scale DC input with the LO at 0
-    full = entry_of(tone(8191, 0.0), tone(8191, 0, 2, "square"), tone(8191, 1, 2, "square"),
-                    tone(8191, math.pi / 4))
+    # scaling: full-scale tones and square waves with large I and Q on every receiver, and full-scale DC
+    # with the LO at 0. I and Q both large make every comb word of every receiver change at k = 12.
+    full = entry_of(tone(8191, math.pi / 4), tone(8191, 1, 2, "square"), tone(8191, 3, 2, "square"),
+                    tone(8191, -2.2))
     for k in (5, 12):
         out = steady(full, fs8, 2, k)
-        cic = model.cic_steady(full["a1"], fs8, TABLE)
-        square = model.cic_steady(full["a2"], fs8, TABLE)
-        assert cic[0] >= 1 << 14 and max(abs(v) for v in square) < 32767
-        print("R = %d: full-scale tone CIC output %s, square wave %s" % (1 << k, cic, square))
+        cic = {name: model.cic_steady(full[name], fs8, TABLE) for name in RECEIVERS}
+        assert min(abs(v) for v in cic["a1"]) >= 1 << 14
+        for name in RECEIVERS:
+            assert min(abs(v) for v in cic[name]) >= 1 << 13 and max(abs(v) for v in cic[name]) < 32767
+        print("R = %d: full-scale CIC outputs %s" % (1 << k, cic))
         pa1 = model.level_power(out["a1"])
         pa2 = model.level_power(out["a2"])
         hold_case("scale%d" % (1 << k), k, 2, fs8, CTRL_LEVEL, 0, 0, 0, [full], 4,
-                  level=(0x1000, pa1 + 3, 0, 0x0000, 0xFFFF, 4), extra=[pa2 + 3])
+                  level=(0x1000, pa1 + 3, 0, 0x0000, 0xFFFF, 4), extra=[pa2 + 3, 8], reverse_too=True)
         dc = entry_of(tone(8191, 0, 0, "dc"), tone(-8192, 0, 0, "dc"), tone(3000, 0, 0, "dc"),
                       tone(-7000, 0, 0, "dc"))
         out = steady(dc, 0, 2, k)
         assert out["a1"] == (32767 * 256, 0) and out["a2"] == (-32767 * 256, 0)
         hold_case("dc%d" % (1 << k), k, 2, 0, CTRL_LEVEL, 0, 0, 0, [dc], 4,
                   level=(0x1000, model.level_power(out["a1"]) + 3, 0, 0x0000, 0xFFFF, 4),
-                  extra=[model.level_power(out["a2"]) + 3])
+                  extra=[model.level_power(out["a2"]) + 3, 8], reverse_too=True)
 
     # FIR saturation: full-scale DC through the 40000 of the first 32 taps of set 3
     firsat = entry_of(tone(8191, 0, 0, "dc"), tone(-8192, 0, 0, "dc"), tone(-8192, 0, 0, "dc"),
@@ -387,7 +466,7 @@ def main():
     assert out["a1"] == (8388607, 0) and out["a2"] == (-8388607, 0) and out["b2"][0] < 8388607
     hold_case("firsat", 5, 3, 0, CTRL_LEVEL, 0, 0, 0, [firsat], 4,
               level=(0x1000, model.level_power(out["a1"]) + 3, 0, 0x0000, 0xFFFF, 4),
-              extra=[model.level_power(out["a2"]) + 3])
+              extra=[model.level_power(out["a2"]) + 3, 8], reverse_too=True)
 
     # saturation: b at -6 dBFS over a at -50 dBFS, both signs, and a zero reference
     weak_amp = int(round(8191 * 10 ** (-50 / 20)))
@@ -404,6 +483,7 @@ def main():
     ovr = entry_of(tone(4000, 0.3), tone(3500, -0.3), tone(2000, 1.1), tone(6000, -0.7))
     hold_case("ovr", 5, 0, fs8, 0, 0, 0, 0, [ovr], 1)
     hold_case("ovr_rev", 5, 0, fs8, CTRL_REVERSE, 0, 0, 0, [ovr], 1)
+    ratio_span(fs8)
 
     # settle: the new point's value after a fast lock at R = 256, T = 256
     settle = [entry_of(tone(3500, 0.1), tone(2000, 0.5), tone(1500, 0.7), tone(2500, -0.3)),
@@ -411,6 +491,7 @@ def main():
               entry_of(tone(5000, 2.0), tone(2000, 0.0), tone(1200, 0.3), tone(7000, -2.9))]
     beats = sweep_case("settle", 8, 1, fs8, CTRL_LEVEL, 2, 1, 0, 0, 1, 0xFFFF, 0, 0, settle)
     assert beats[2][0] != beats[0][0]
+    settle_slopes(fs8)
 
     # transient: step response of b1 and b2 in hold mode, matched against every decimation phase
     before = entry_of(tone(4000, 0.3), tone(3000, -1.0), tone(2000, 1.1), tone(6000, -0.7))

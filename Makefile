@@ -1,0 +1,154 @@
+# IF detector build
+
+PROJECT_ROOT := $(abspath .)
+DESIGN_JSON ?= design.json
+BUILD ?= build/if_detector
+NUM_CORES ?= 4
+SIGNOFF_CONFIG ?= signoff/if_detector.toml
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+BUILD_DIR := $(abspath $(BUILD))
+KIT_DIR := $(BUILD_DIR)/kit
+STAMPS := $(BUILD_DIR)/stamps
+RESULTS := $(BUILD_DIR)/results/sky130hd/if_detector/base
+REPORTS := $(BUILD_DIR)/reports/sky130hd/if_detector/base
+LOGS := $(BUILD_DIR)/logs/sky130hd/if_detector/base
+SDC := $(PROJECT_ROOT)/constraints/flow.sdc
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Read the sources from the design description
+design_field = $(shell $(PYTHON) -c "import json, os; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(os.path.abspath(os.path.join('$(PROJECT_ROOT)', f)) for f in d.get('$(1)') or []))")
+VERILOG_FILES := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,files))
+VERILOG_INCLUDE_DIRS := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,inc))
+
+export PROJECT_ROOT BUILD_DIR KIT_DIR NUM_CORES VERILOG_FILES VERILOG_INCLUDE_DIRS FLOW_HOME PDK_ROOT
+export BUILD = $(BUILD_DIR)
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Hash a stage's inputs; the file changes only when their content does
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2) } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || { echo "Inputs of $(notdir $(basename $@)) changed"; mv $@.new $@; }
+endef
+
+# Print the config sections that a stage reads; a section starts at a comment without a period
+config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
+
+.PHONY: all kit synth floorplan place global_place check early ci clean FORCE
+all: place
+
+# Run-time copies of the SRAM views
+# Give each input pin a gate area, so that the router protects it from antenna charge. Raise the 0.04 ns
+# slew limit of the address and mask pins, which no cell meets, to what a driver at the pin gives.
+LEF_EDIT = /DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;
+LIB_EDIT = s/max_transition *: *0.04 *;/max_transition : 0.15 ;/
+kit: $(KIT_DIR)/views.done
+
+$(STAMPS)/kit.sum: FORCE
+	$(call hash_inputs,$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib),echo '$(LEF_EDIT)' '$(LIB_EDIT)';)
+
+$(KIT_DIR)/views.done: $(STAMPS)/kit.sum
+	@mkdir -p $(KIT_DIR)
+	@echo "Copying SRAM views to $(KIT_DIR)"
+	for sram in $(SRAMS); do \
+	  sed '$(LEF_EDIT)' $(SRAM_DIR)/lef/$$sram.lef > $(KIT_DIR)/$$sram.lef; \
+	  sed '$(LIB_EDIT)' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(KIT_DIR)/$${sram}_TT_1p8V_25C.lib; \
+	done
+	touch $@
+
+# Synthesis
+$(STAMPS)/synth.sum: $(STAMPS)/kit.sum FORCE
+	$(call hash_inputs,$(STAMPS)/kit.sum $(VERILOG_FILES) $(DESIGN_JSON),$(call config_sections,Design|Macros|Corners|Synthesis))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum $(KIT_DIR)/views.done
+	@echo "Synthesizing $(words $(VERILOG_FILES)) files into $(BUILD_DIR)"
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth.v
+	sed -n '/Chip area/p' $(REPORTS)/synth_stat.txt | tail -1
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# Floorplan, pins, scan replacement, macros, taps and power grid
+FLOORPLAN_SCRIPTS = $(addprefix flow/tcl/,die.tcl pins.tcl scan.tcl macro_roles.tcl floorplan.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call hash_inputs,$(STAMPS)/synth.sum $(wildcard constraints/*.sdc) $(FLOORPLAN_SCRIPTS),$(call config_sections,Floorplan))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
+	@echo "Floorplanning in $(BUILD_DIR)"
+	cp $(SDC) $(RESULTS)/1_synth.sdc
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# Global placement, port buffering, repair and legalization
+PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl place_report.tcl placed.tcl)
+
+# Check a placed database in each mode: constraints that match nothing, unconstrained endpoints, slack
+define check_placed
+	for mode in func shift; do \
+	  MODE=$$mode PLACED_ODB=$(1) $(OPENROAD) flow/tcl/check_place.tcl > $(LOGS)/$(2)_check_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(2)_check_$$mode.log; exit 1; }; \
+	  grep -E '^(wns|tns|worst slack)' $(LOGS)/$(2)_check_$$mode.log | sed "s/^/$$mode /"; \
+	done
+endef
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call hash_inputs,$(STAMPS)/floorplan.sum $(PLACE_SCRIPTS),$(call config_sections,Placement))
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	@echo "Placing in $(BUILD_DIR)"
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD_DIR)/placed.odb
+	$(call check_placed,$(BUILD_DIR)/placed.odb,3_6)
+	touch $@
+
+place: $(STAMPS)/place.done
+
+# Global placement, legalized without the repair step
+$(STAMPS)/global_place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	@echo "Placing globally in $(BUILD_DIR)"
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp
+	cp $(RESULTS)/3_5_place_dp.odb $(BUILD_DIR)/global_placed.odb
+	$(call check_placed,$(BUILD_DIR)/global_placed.odb,3_5)
+	touch $@
+
+global_place: $(STAMPS)/global_place.done
+
+# Floorplan and scan targets on a placed database
+PLACED ?= $(BUILD_DIR)/placed.odb
+check:
+	openroad -no_splash -python scripts/check_floorplan.py --odb $(PLACED) --synth-odb $(RESULTS)/1_synth.odb
+
+# Constraints and taps by sign-off, before routing
+early:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED) --out $(BUILD)/signoff_early
+
+# Continuous integration: global placement without timing-driven repair, which takes most of an hour
+# at this size, legalized, then the checks on that database
+CI_BUILD = build/ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/signoff_function
+	$(MAKE) global_place BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
+	$(MAKE) early check BUILD=$(CI_BUILD) PLACED=$(abspath $(CI_BUILD))/global_placed.odb
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,68 @@
+# IF detector flow settings
+
+# The top Makefile sets PROJECT_ROOT, BUILD, KIT_DIR and VERILOG_FILES.
+
+# Design
+export DESIGN_NAME = if_detector
+export PLATFORM = sky130hd
+export WORK_HOME = $(BUILD)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_TCL = $(PROJECT_ROOT)/flow/tcl
+
+# Macros, from run-time copies of the kit's views
+SRAM_1K = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_2K = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM_1K).lef $(KIT_DIR)/$(SRAM_2K).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM_1K)_TT_1p8V_25C.lib $(KIT_DIR)/$(SRAM_2K)_TT_1p8V_25C.lib
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+
+# Map against the slow corner, where timing is signed off. The override keeps the platform from resetting it.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+export SYNTH_HDL_FRONTEND ?= slang
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL)/die.tcl
+export FOOTPRINT_TCL = $(FLOW_TCL)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_TCL)/tapcell.tcl
+export PDN_TCL = $(FLOW_TCL)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_TCL)/supply_pins.tcl
+export CORE_UTILIZATION_TARGET = 0.45
+export DIE_ASPECT = 1.4
+export MACRO_PLACE_HALO = 10 10
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/place_report.tcl
+export POST_RESIZE_TCL = $(FLOW_TCL)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
+
+# The placer's congestion estimate sees a third of the tiles overflowed where global routing finds
+# almost none, and its inflation rounds took most of the placement time.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TCL)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15

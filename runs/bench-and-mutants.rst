@@ -1,0 +1,87 @@
+Bench, coverage and mutants
+===========================
+
+The bench was run by ``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` on
+the RTL of commit 73e0a3f with the bench of 5e94d47. All twelve runs pass in 18 s of simulation, and the
+workload prints ``FIGURE output_cycles 64``, one output per receiver every 64 cycles at R = 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+     - Bar
+   * - Lines covered
+     - 98.4%
+     - 98.4%
+     - 90%
+   * - Branches covered
+     - 96.0%
+     - 96.0%
+     - 90%
+   * - Mutants caught, all modules
+     - 22 of 30
+     - 24 of 30
+     - 26
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+     - 14
+
+First survivors and the tests they led to
+-----------------------------------------
+
+The first run left eight survivors over all modules and six in control logic. Each was read against the
+specification, and the bench was changed where a test at the ports could see it.
+
+* A comb delay bit in a1's CIC (bit 44 of the Q channel) survived because a1's tone had almost no Q in the
+  scaling run. Every receiver now gets a tone or square wave with I and Q both large, at R = 32 and
+  R = 4096, forward and reverse, and each ratio is checked exactly.
+* A stuck group in the ratio's leading-zero count survived because no reference level put the top bit of
+  abs(a)^2 in that byte. The saturation run now sweeps 30 reference levels, one for each bit position from
+  16 to 45, with exact ratios.
+* A stuck index in the saturation marks survived because both components of a ratio saturated together. Four
+  points now saturate one component of one ratio each, with both signs.
+* Two settle detector conditions survived because the settle runs only had a still reference. The settle run
+  now turns the reference by 2,000 phase units per output at three amplitudes, with thresholds inside and
+  outside that slope, and checks the settle count, the time-out count and the step count exactly.
+
+Remaining survivors
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports sees it
+   * - ``u_sequencer.timeouts[10]`` stuck at 0
+     - The time-out counter's bit 10 needs 1,024 time-outs, about 13 s of simulation. A long counter
+   * - Clock gate enable of ``u_fir_b2``'s history gate stuck at 1
+     - The gated register copies the CIC output, which holds its value for R cycles around the write, so
+       the extra loads take the same value
+   * - ``u_settle.leading_zeros`` bit 0 stuck at 0
+     - A bit-exact model of the CORDIC over 200,000 random vectors moves the phase by one unit in 0.12% of
+       them, and both versions stay within 0.82 unit of the true phase. The specification allows 4 units
+   * - ``u_fir_b1.write_pending`` stuck at 0, ``u_fir_b2.write_pending`` never reset
+     - In steady state a waiting history write never meets a second read, since CIC outputs come on odd
+       slots and reads on even ones. The flag is cleared by the first clock edge in reset
+   * - ``u_fir_b2.output_load`` inverted in the overrange path
+     - The FIR output is never loaded in the cycle after a CIC output (the gap is nine cycles for every k),
+       so the overrange mark taken is the same
+
+The prover that replaces equivalent mutants did not settle these within its time on a design of this size,
+so they count as survivors, and the all-modules figure stays below its bar. It is listed as open in
+signoff/pending. Control-logic survivors are a ring interface write-data capture that only a malformed
+frame could reach, and a FIR start register cleared in the first clock edge of reset.
+
+Known weaknesses of the bench
+-----------------------------
+
+* Within a point the 2^m accumulated outputs are equal, so the rounding of the mean is not exercised.
+* The closed leveling loop is checked against a rest band, not exact values.
+* Points that mix weak, saturated and overrange outputs within one point are not tested.
+* The ring clock runs at exactly 40 ns with a fixed offset, so clock-phase variety comes only from the reset
+  sweeps.
+* Ratios of a turning reference are checked to 1/64 of their magnitude, because their exact value depends
+  on the decimation phase.

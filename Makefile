@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place check early ci clean FORCE
+.PHONY: all kit synth floorplan place global_place check assertions early ci clean FORCE
 all: place
 
 # Run-time copies of the SRAM views
@@ -136,6 +136,10 @@ PLACED ?= $(BUILD_DIR)/placed.odb
 check:
 	openroad -no_splash -python scripts/check_floorplan.py --odb $(PLACED) --synth-odb $(RESULTS)/1_synth.odb
 
+# Bench runs with the RTL's assertions, which signoff's bench build leaves out
+assertions:
+	$(PYTHON) scripts/assertion_bench.py --build $(BUILD_DIR)/assertions --jobs $(NUM_CORES)
+
 # Constraints and taps by sign-off, before routing
 early:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED) --out $(BUILD)/signoff_early
@@ -145,6 +149,7 @@ early:
 CI_BUILD = build/ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/signoff_function
+	$(MAKE) assertions BUILD=$(CI_BUILD)
 	$(MAKE) global_place BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 	$(MAKE) early check BUILD=$(CI_BUILD) PLACED=$(abspath $(CI_BUILD))/global_placed.odb
 

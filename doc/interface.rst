@@ -245,7 +245,9 @@ Response frame
 
 A forwarded frame leaves ``ring_out_*`` two ring cycles after it arrives on ``ring_in_*``, byte for byte.
 The response to a request for this node starts after the request frame has ended and its access has been
-performed. A frame that arrives while a response is being sent is dropped whole. A response waits for the
+performed. For a register read its first byte leaves 12 ring cycles after the last byte of the request
+arrives. A request for this node that arrives while an earlier access is still in progress is dropped
+without a response. A frame that arrives while a response is being sent is dropped whole. A response waits for the
 end of a frame that is being forwarded.
 
 Ring resets
@@ -365,7 +367,8 @@ Addresses are word addresses. Every register is 32 bits wide. Unused bits read a
      - ``TRIM``
      - RW
      - 0x00000000
-     - [15:0] trim word. A write loads it and pulses ``stim_trim_valid``
+     - [15:0] trim word. A write loads it and pulses ``stim_trim_valid``. A read returns the word now
+       at the pins
    * - 0x000E
      - ``POSITION``
      - RO
@@ -388,6 +391,9 @@ Addresses are word addresses. Every register is 32 bits wide. Unused bits read a
      - Buffer n (0: ratio 0 real, 1: ratio 0 imaginary, 2: ratio 1 real, 3: ratio 1 imaginary), point p
        at 0x3000 + 512 n + p. Reads are always performed. Writes are performed only while the
        sequencer is stopped, else REFUSED
+
+With ``CTRL.hold`` the sequencer ignores the sweep count and acquires point 0 until ``CTRL.run`` is
+written 0.
 
 ``FILTER.k`` takes values 5 to 12. A write of a smaller value stores 5, and of a larger one 12. ``AVERAGE.m``
 above 8 stores 8. ``SETTLE.K`` of 0 stores 1. A write to ``FILTER`` restarts the decimation of all four

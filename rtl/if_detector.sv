@@ -71,6 +71,8 @@ module if_detector (
   logic [1:0]        ratio_overrange;
 
   logic              settle_within;
+  logic              settle_valid;
+  logic              settle_pending;
 
   logic              run;
   logic              hold;
@@ -277,7 +279,8 @@ module if_detector (
     .in_i(far_reference_i),
     .in_q(far_reference_q),
     .threshold(settle_threshold),
-    .in_threshold(settle_within)
+    .in_threshold(settle_within),
+    .out_valid(settle_valid)
   );
 
   // Leveling loop
@@ -302,6 +305,21 @@ module if_detector (
   // Check the leveling latency from the FIR output register to the pins
   level_latency: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     ($past(filter_valid, 7) && $past(level_en, 5)) -> stim_trim_valid);
+
+  // Check that the settle decision of an output is ready when the sequencer takes its ratio
+  // The pending flag feeds only the assertion, so synthesis removes it.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      settle_pending <= 1'b0;
+    end else if (far_valid) begin
+      settle_pending <= 1'b1;
+    end else if (settle_valid) begin
+      settle_pending <= 1'b0;
+    end
+  end
+
+  settle_before_ratio: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    ratio_valid |-> (!settle_pending || settle_valid));
 
   // Point sequencer
   sequencer u_sequencer (

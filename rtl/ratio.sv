@@ -23,15 +23,29 @@ module ratio (
 );
 
   // Schedule, in cycles after the input strobe
-  localparam logic [5:0] STEP_WEAK = 6'd6;
-  localparam logic [5:0] STEP_SHIFT_DENOMINATOR = 6'd7;
-  localparam logic [5:0] STEP_DIVIDE = 6'd8;
-  localparam logic [5:0] STEP_SHIFT_FIRST = 6'd14;
-  localparam logic [5:0] STEP_SHIFT_LAST = 6'd17;
-  localparam logic [5:0] STEP_SCALE_FIRST = 6'd35;
-  localparam logic [5:0] STEP_SCALE_LAST = 6'd38;
-  localparam logic [5:0] STEP_OUTPUT = 6'd42;
+  localparam logic [5:0] STEP_COMPARE = 6'd8;
+  localparam logic [5:0] STEP_WEAK = 6'd9;
+  localparam logic [5:0] STEP_SHIFT_DENOMINATOR = 6'd9;
+  localparam logic [5:0] STEP_DIVIDE = 6'd10;
+  localparam logic [5:0] STEP_SHIFT_FIRST = 6'd16;
+  localparam logic [5:0] STEP_SHIFT_LAST = 6'd19;
+  localparam logic [5:0] STEP_SCALE_FIRST = 6'd37;
+  localparam logic [5:0] STEP_SCALE_LAST = 6'd40;
+  localparam logic [5:0] STEP_OUTPUT = 6'd45;
   localparam int DIVIDE_STEPS = 26;
+
+  // Carry-save adders of the multiplier, each taking three nodes and adding a sum and a carry node
+  localparam int TERMS = 14;
+  localparam int COMPRESSORS = 12;
+  localparam int NODES = TERMS + 2 * COMPRESSORS;
+  localparam int SOURCE [COMPRESSORS][3] = '{
+    '{0, 1, 2}, '{3, 4, 5}, '{6, 7, 8}, '{9, 10, 11},
+    '{14, 15, 16}, '{17, 18, 19}, '{20, 21, 12},
+    '{22, 23, 24}, '{25, 26, 27},
+    '{28, 29, 30},
+    '{32, 33, 31},
+    '{34, 35, 13}
+  };
 
   // Operations of the shared multiplier
   localparam logic [3:0] OPERATION_SCALE_FIRST = 4'd10;
@@ -45,22 +59,33 @@ module ratio (
   logic signed [26:0] multiplier_y;
   logic signed [33:0] operand_x;
   logic signed [26:0] operand_y;
-  logic               stage_a_valid;
-  logic        [3:0]  stage_a_operation;
-  logic signed [41:0] partial [4];
-  logic               stage_b_valid;
-  logic        [3:0]  stage_b_operation;
-  logic signed [49:0] partial_sum [2];
-  logic               stage_c_valid;
-  logic        [3:0]  stage_c_operation;
+  logic signed [17:0] x_part [2];
+  logic signed [4:0]  y_part [7];
+  logic signed [21:0] partial [2][7];
+  logic        [60:0] node [NODES];
+  logic        [60:0] product_sum;
+  logic        [60:0] product_carry;
+  logic        [31:0] low_sum;
+  logic        [29:0] high_sum;
+  logic        [29:0] high_carry;
+  logic        [30:0] high_total;
   logic signed [60:0] product;
-  logic               stage_d_valid;
-  logic        [3:0]  stage_d_operation;
+  logic        [5:0]  stage_valid;
+  logic        [5:0][3:0] stage_operation;
 
   logic signed [48:0] accumulator;
+  logic        [24:0] accumulator_high;
+  logic        [24:0] product_high;
+  logic        [24:0] pair_low;
+  logic        [25:0] pair_high;
   logic signed [48:0] pair_sum;
   logic        [1:0]  pair_index;
   logic        [47:0] denominator;
+  logic               floor_above_high;
+  logic               floor_equal_high;
+  logic               floor_above_low;
+  logic               denominator_zero_high;
+  logic               denominator_zero_low;
   logic signed [48:0] numerator [4];
   logic        [3:0]  numerator_clipped;
 
@@ -161,46 +186,90 @@ module ratio (
     end
   end
 
-  // Multiply in four stages, with four partial products of seven bits of y each, summed in pairs
+  // Multiply in five stages: fourteen small products, a carry-save reduction, then the carry in two halves
   always_ff @(posedge clk) begin
     multiplier_x <= operand_x;
     multiplier_y <= operand_y;
-    stage_a_operation <= issue_operation;
-    partial[0] <= 42'(multiplier_x * $signed({1'b0, multiplier_y[6:0]}));
-    partial[1] <= 42'(multiplier_x * $signed({1'b0, multiplier_y[13:7]}));
-    partial[2] <= 42'(multiplier_x * $signed({1'b0, multiplier_y[20:14]}));
-    partial[3] <= 42'(multiplier_x * $signed(multiplier_y[26:21]));
-    stage_b_operation <= stage_a_operation;
-    partial_sum[0] <= 50'(partial[0]) + (50'(partial[1]) <<< 7);
-    partial_sum[1] <= 50'(partial[2]) + (50'(partial[3]) <<< 7);
-    stage_c_operation <= stage_b_operation;
-    product <= 61'(partial_sum[0]) + (61'(partial_sum[1]) <<< 14);
-    stage_d_operation <= stage_c_operation;
+  end
+
+  // Split x into two halves of 17 bits and y into slices of four bits, the top parts signed
+  assign x_part[0] = $signed({1'b0, multiplier_x[16:0]});
+  assign x_part[1] = 18'($signed(multiplier_x[33:17]));
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      y_part[k] = $signed({1'b0, multiplier_y[4 * k +: 4]});
+    end
+    y_part[6] = 5'($signed(multiplier_y[26:24]));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 7; k++) begin
+        partial[h][k] <= 22'(x_part[h] * y_part[k]);
+      end
+    end
+  end
+
+  // Weight the small products modulo 2^61, then reduce them to a sum and a carry word in six levels
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 7; k++) begin
+        node[7 * h + k] = 61'(61'(partial[h][k]) << (17 * h + 4 * k));
+      end
+    end
+    for (int j = 0; j < COMPRESSORS; j++) begin
+      node[TERMS + 2 * j] = node[SOURCE[j][0]] ^ node[SOURCE[j][1]] ^ node[SOURCE[j][2]];
+      node[TERMS + 2 * j + 1] = ((node[SOURCE[j][0]] & node[SOURCE[j][1]]) | (node[SOURCE[j][0]] & node[SOURCE[j][2]])
+                                 | (node[SOURCE[j][1]] & node[SOURCE[j][2]])) << 1;
+    end
+  end
+
+  // Add the sum and carry words, the low half first
+  assign high_total = {high_sum, 1'b1} + {high_carry, low_sum[31]};
+
+  always_ff @(posedge clk) begin
+    product_sum <= node[NODES - 2];
+    product_carry <= node[NODES - 1];
+    low_sum <= {1'b0, product_sum[30:0]} + {1'b0, product_carry[30:0]};
+    high_sum <= product_sum[60:31];
+    high_carry <= product_carry[60:31];
+    product <= {high_total[30:1], low_sum[30:0]};
+  end
+
+  // Carry the operation along the multiplier
+  always_ff @(posedge clk) begin
+    stage_operation <= {stage_operation[4:0], issue_operation};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_a_valid <= 1'b0;
-      stage_b_valid <= 1'b0;
-      stage_c_valid <= 1'b0;
-      stage_d_valid <= 1'b0;
+      stage_valid <= 6'd0;
     end else begin
-      stage_a_valid <= issue;
-      stage_b_valid <= stage_a_valid;
-      stage_c_valid <= stage_b_valid;
-      stage_d_valid <= stage_c_valid;
+      stage_valid <= {stage_valid[4:0], issue};
     end
   end
 
-  // Add the product pairs, the second product of an imaginary part negated at its operand
-  assign pair_sum = accumulator + product[48:0];
-  assign pair_index = stage_d_operation[2:1] - 2'd1;
+  // Add the product pairs in two halves, the second product of an imaginary part negated at its operand
+  always_ff @(posedge clk) begin
+    if (stage_valid[4] && (stage_operation[4] < OPERATION_SCALE_FIRST)) begin
+      if (!stage_operation[4][0]) begin
+        accumulator <= product[48:0];
+      end else begin
+        pair_low <= {1'b0, accumulator[23:0]} + {1'b0, product[23:0]};
+        accumulator_high <= accumulator[48:24];
+        product_high <= product[48:24];
+      end
+    end
+  end
+
+  assign pair_high = {accumulator_high, 1'b1} + {product_high, pair_low[24]};
+  assign pair_sum = {pair_high[25:1], pair_low[23:0]};
+  assign pair_index = stage_operation[5][2:1] - 2'd1;
 
   always_ff @(posedge clk) begin
-    if (stage_d_valid && (stage_d_operation < OPERATION_SCALE_FIRST)) begin
-      if (!stage_d_operation[0]) begin
-        accumulator <= product[48:0];
-      end else if (stage_d_operation == 4'd1) begin
+    if (stage_valid[5] && (stage_operation[5] < OPERATION_SCALE_FIRST) && stage_operation[5][0]) begin
+      if (stage_operation[5] == 4'd1) begin
         denominator <= pair_sum[47:0];
       end else begin
         numerator[pair_index] <= pair_sum;
@@ -229,11 +298,21 @@ module ratio (
     end
   end
 
-  // Mark a weak reference
+  // Compare the denominator with the floor in two halves, then mark a weak reference
+  always_ff @(posedge clk) begin
+    if (busy && (step == STEP_COMPARE)) begin
+      floor_above_high <= denominator[47:32] < reference_floor[31:16];
+      floor_equal_high <= denominator[47:32] == reference_floor[31:16];
+      floor_above_low <= denominator[31:16] < reference_floor[15:0];
+      denominator_zero_high <= denominator[47:24] == 24'd0;
+      denominator_zero_low <= denominator[23:0] == 24'd0;
+      shift_amount <= leading_zeros;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (busy && (step == STEP_WEAK)) begin
-      reference_weak <= (denominator[47:16] < reference_floor) || (denominator == 48'd0);
-      shift_amount <= leading_zeros;
+      reference_weak <= floor_above_high || (floor_equal_high && floor_above_low) || (denominator_zero_high && denominator_zero_low);
     end
   end
 
@@ -322,14 +401,14 @@ module ratio (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_d_valid && (stage_d_operation >= OPERATION_SCALE_FIRST)) begin
-      case (stage_d_operation[1:0])
+    if (stage_valid[4] && (stage_operation[4] >= OPERATION_SCALE_FIRST)) begin
+      case (stage_operation[4][1:0])
         2'd2: ratio0_real <= reference_weak ? 32'd0 : scaled_saturated;
         2'd3: ratio0_imag <= reference_weak ? 32'd0 : scaled_saturated;
         2'd0: ratio1_real <= reference_weak ? 32'd0 : scaled_saturated;
         default: ratio1_imag <= reference_weak ? 32'd0 : scaled_saturated;
       endcase
-      result_clipped[stage_d_operation[1:0] - 2'd2] <= scaled_clipped && !reference_weak;
+      result_clipped[stage_operation[4][1:0] - 2'd2] <= scaled_clipped && !reference_weak;
     end
   end
 

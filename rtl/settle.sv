@@ -7,30 +7,44 @@ module settle (
   input  logic [23:0] in_i,
   input  logic [23:0] in_q,
   input  logic [15:0] threshold,
-  output logic        in_threshold
+  output logic        in_threshold,
+  output logic        out_valid
 );
 
-  // Iterations of the CORDIC, angles in 2^-20 turn
-  localparam int ITERATIONS = 18;
+  // Iterations of the CORDIC, two cycles each, angles in 2^-20 turn
+  localparam int ITERATIONS = 16;
   localparam int WIDTH = 25;
 
   logic        [ITERATIONS-1:0][19:0] arctangent;
   logic signed [WIDTH-1:0]            vector_x;
   logic signed [WIDTH-1:0]            vector_y;
   logic        [19:0]                 angle;
-  logic        [4:0]                  iteration;
-  logic                               busy;
+  logic        [3:0]                  iteration;
+  logic                               normalizing;
   logic                               loading;
+  logic                               shifting;
+  logic                               adding;
+  logic                               finish;
   logic        [18:0]                 magnitude_bits;
   logic        [4:0]                  leading_zeros;
   logic        [4:0]                  normalize_shift;
   logic        [19:0]                 held_i;
   logic        [19:0]                 held_q;
-  logic                               finish;
-  logic signed [WIDTH-1:0]            start_x;
-  logic signed [WIDTH-1:0]            start_y;
+  logic signed [WIDTH-1:0]            normalized_x;
+  logic signed [WIDTH-1:0]            normalized_y;
   logic signed [WIDTH-1:0]            shifted_x;
   logic signed [WIDTH-1:0]            shifted_y;
+  logic                               clockwise;
+  logic        [WIDTH-1:0]            step_x;
+  logic        [WIDTH-1:0]            step_y;
+  logic                               carry_x;
+  logic                               carry_y;
+  logic        [19:0]                 step_angle;
+  logic        [WIDTH-1:0]            base_x;
+  logic        [WIDTH-1:0]            base_y;
+  logic        [19:0]                 base_angle;
+  logic        [WIDTH:0]              sum_x;
+  logic        [WIDTH:0]              sum_y;
   logic        [15:0]                 rounded;
   logic        [15:0]                 phase;
   logic        [15:0]                 previous_phase;
@@ -56,8 +70,6 @@ module settle (
   assign arctangent[13] = 20'd20;
   assign arctangent[14] = 20'd10;
   assign arctangent[15] = 20'd5;
-  assign arctangent[16] = 20'd3;
-  assign arctangent[17] = 20'd1;
 
   // Scale both components by the same power of two, so that every vector enters the CORDIC at full precision
   assign magnitude_bits = (in_i[22:4] ^ {19{in_i[23]}}) | (in_q[22:4] ^ {19{in_q[23]}});
@@ -79,58 +91,71 @@ module settle (
     end
   end
 
-  assign start_x = WIDTH'($signed(held_i)) <<< normalize_shift;
-  assign start_y = WIDTH'($signed(held_q)) <<< normalize_shift;
+  assign normalized_x = WIDTH'($signed(held_i)) <<< normalize_shift;
+  assign normalized_y = WIDTH'($signed(held_q)) <<< normalize_shift;
 
+  // Prepare the next step, inverting an operand that is to be subtracted
+  // The load of a vector in the left half plane negates it and starts the angle at half a turn.
+  assign clockwise = !vector_y[WIDTH-1];
   assign shifted_x = vector_x >>> iteration;
   assign shifted_y = vector_y >>> iteration;
-  assign finish = busy && (iteration == 5'(ITERATIONS));
 
-  // Rotate the vector onto the positive x axis
   always_ff @(posedge clk) begin
-    if (loading) begin
-      if (start_x < 0) begin
-        vector_x <= -start_x;
-        vector_y <= -start_y;
-        angle <= 20'h80000;
-      end else begin
-        vector_x <= start_x;
-        vector_y <= start_y;
-        angle <= 20'h00000;
-      end
-    end else if (busy && !finish) begin
-      if (vector_y >= 0) begin
-        vector_x <= vector_x + shifted_y;
-        vector_y <= vector_y - shifted_x;
-        angle <= angle + arctangent[iteration];
-      end else begin
-        vector_x <= vector_x - shifted_y;
-        vector_y <= vector_y + shifted_x;
-        angle <= angle - arctangent[iteration];
-      end
+    if (normalizing) begin
+      step_x <= held_i[19] ? ~normalized_x : normalized_x;
+      step_y <= held_i[19] ? ~normalized_y : normalized_y;
+      carry_x <= held_i[19];
+      carry_y <= held_i[19];
+      step_angle <= held_i[19] ? 20'h80000 : 20'h00000;
+    end else if (shifting) begin
+      step_x <= clockwise ? shifted_y : ~shifted_y;
+      step_y <= clockwise ? ~shifted_x : shifted_x;
+      carry_x <= !clockwise;
+      carry_y <= clockwise;
+      step_angle <= clockwise ? arctangent[iteration] : -arctangent[iteration];
     end
   end
 
-  // Count the iterations
+  // Add the step, onto zero for the load
+  assign base_x = loading ? '0 : vector_x;
+  assign base_y = loading ? '0 : vector_y;
+  assign base_angle = loading ? 20'h00000 : angle;
+  assign sum_x = {base_x, 1'b1} + {step_x, carry_x};
+  assign sum_y = {base_y, 1'b1} + {step_y, carry_y};
+
+  always_ff @(posedge clk) begin
+    if (loading || adding) begin
+      vector_x <= sum_x[WIDTH:1];
+      vector_y <= sum_y[WIDTH:1];
+      angle <= base_angle + step_angle;
+    end
+  end
+
+  // Sequence the normalization, the load and the iterations
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      normalizing <= 1'b0;
       loading <= 1'b0;
-      busy <= 1'b0;
-      iteration <= 5'd0;
+      shifting <= 1'b0;
+      adding <= 1'b0;
+      finish <= 1'b0;
+      iteration <= 4'd0;
       phase_valid <= 1'b0;
       slope_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      loading <= in_valid;
+      normalizing <= in_valid;
+      loading <= normalizing;
+      shifting <= loading || (adding && (iteration != 4'(ITERATIONS - 1)));
+      adding <= shifting;
+      finish <= adding && (iteration == 4'(ITERATIONS - 1));
       phase_valid <= finish;
       slope_valid <= phase_valid;
+      out_valid <= slope_valid;
       if (loading) begin
-        busy <= 1'b1;
-        iteration <= 5'd0;
-      end else if (finish) begin
-        busy <= 1'b0;
-        iteration <= 5'd0;
-      end else if (busy) begin
-        iteration <= iteration + 5'd1;
+        iteration <= 4'd0;
+      end else if (adding) begin
+        iteration <= iteration + 4'd1;
       end
     end
   end

@@ -413,8 +413,11 @@ Floorplan
 ---------
 
 The die is a rectangle 1.4 wide by 1 tall. The core is sized so that the synthesized standard cells, before
-scan and repair, and the SRAMs fill 45% of it. At an estimated 0.45 mm2 of cells that is about 6.5 mm2, or
-3.0 by 2.15 mm. SRAMs block met1 to met4, so no signal crosses them.
+scan and repair, and the SRAMs fill 45% of it. The first estimate of 0.45 mm2 of cells gave about 6.5 mm2,
+or 3.0 by 2.15 mm. The full RTL synthesizes to 73,516 cells and 0.69 mm2 (speed-mapped, MACS = 1), about
+twice the estimate of 38,000 cells, so the die grows to 3,162 by 2,258 um. The floorplan script derives
+these figures from each synthesis, and the outline is fixed at RTL freeze. SRAMs block met1 to met4, so no
+signal crosses them.
 
 .. list-table::
    :header-rows: 1

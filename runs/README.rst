@@ -52,5 +52,16 @@ and DRC count need global and detailed routing, which no run has reached yet.
      - 759,572
      - 116,891
      - CI path only, its slack is not meaningful
+   * - r03
+     - 090a0e8
+     - placement, repair, legalization
+     - -0.27
+     - -0.27
+     - +0.05
+     - not routed
+     - not routed
+     - 691,762
+     - 73,516
+     - speed-mapped-placement.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -5,17 +5,17 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![Placed if_detector, cells coloured by unit](runs/trial-placement-speed-map.png)
+![Placed if_detector, cells coloured by unit](runs/speed-mapped-placement.png)
 
-The design is **not signed off**. The RTL is complete and passes its bench, and the flow reaches global
-placement. Clock tree, routing, sign-off and the kit-update ECO have not been run.
+The design is **not signed off**. The RTL is complete and passes its bench, and the flow reaches
+placement, where the worst setup slack at ss is -0.27 ns (run r03). Clock tree, routing, sign-off and the kit-update ECO have not been run.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | Placed: +2.03 ns (r01, area-mapped); -1.17 ns (r02, speed-mapped, before the settle and ratio fix)| runs r01, r02 |
-| Ring clock 25 MHz, 1 ns uncertainty | Placed: ring ports +16.95 ns (r01) | run r01 |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | Placed: -0.27 ns, one endpoint (r03, speed-mapped); the placement aim is -0.6 ns | run r03, commit 090a0e8 |
+| Ring clock 25 MHz, 1 ns uncertainty | Placed: no ring path below 0 ns | run r03 |
 | One output per receiver every 64 cycles at R = 32 | 64 (`FIGURE output_cycles 64`) | bench, commit 090a0e8 |
 | Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, commit 090a0e8 |
 | About 38,000 cells (ceiling 76,000) | 73,516 after synthesis (speed-mapped, MACS = 1) | r03, commit 090a0e8 |

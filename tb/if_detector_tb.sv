@@ -2290,7 +2290,7 @@ module if_detector_tb;
         begin
           // The reset may come before the response leaves, which then is lost
           ring_request(CMD_WRITE, A_CTRL, par[P_CTRL] | RUN, status, unused, answered);
-          check(!answered || status == OK, $sformatf("issue 5 %s: run written, status %02h", what, status));
+          check(!answered || status == OK, $sformatf("DR14 %s: run written, status %02h", what, status));
         end
       join
     end
@@ -2298,14 +2298,14 @@ module if_detector_tb;
     wait_ring(8);
     if (after_ack)
       check(steps == steps_before + 1 && stim_step_ack == 1'b1,
-            $sformatf("issue 5 %s: step made (%0d steps), acknowledge still high (%b)", what, steps - steps_before,
+            $sformatf("DR14 %s: step made (%0d steps), acknowledge still high (%b)", what, steps - steps_before,
                       stim_step_ack));
     else if (what == "case 5 (b)")
       check(steps == steps_before && cancelled == cancelled_before + 1,
-            {"issue 5 ", what, ": request cancelled, no step"});
+            {"DR14 ", what, ": request cancelled, no step"});
     else
       check(steps == steps_before + 1 && stim_step_ack == 1'b1,
-            {"issue 5 ", what, ": late acknowledge, step made"});
+            {"DR14 ", what, ": late acknowledge, step made"});
     next_ack_delay = -1;
     configure(1'b1);
     base = steps;
@@ -2315,16 +2315,16 @@ module if_detector_tb;
     ring_write(A_CTRL, par[P_CTRL] | RUN);
     wait_beats(first_beat + 6, 100000, what);
     for (int i = 0; i < 6; i++) begin
-      compare_beat(first_beat + i, expected[3 + i], {"issue 5 ", what, ": point after the restart"});
+      compare_beat(first_beat + i, expected[3 + i], {"DR14 ", what, ": point after the restart"});
     end
     check(steps == base + 3 || steps == base + 4,
-          $sformatf("issue 5 %s: %0d steps for 3 points after the restart", what, steps - base));
+          $sformatf("DR14 %s: %0d steps for 3 points after the restart", what, steps - base));
     ring_write(A_CTRL, 32'h0);
     wait (stim_step_req == 1'b0);
     wait (stim_step_ack == 1'b0);
     wait_cycles(400);
     ring_read(A_STATUS, data);
-    check(data[0] == 1'b0, {"issue 5 ", what, ": stopped"});
+    check(data[0] == 1'b0, {"DR14 ", what, ": stopped"});
     res_ready = 1'b1;
   endtask
 

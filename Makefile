@@ -41,8 +41,8 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place check assertions early ci clean FORCE
-all: place
+.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci clean FORCE
+all: final
 
 # Run-time copies of the SRAM views
 # Give each input pin a gate area, so that the router protects it from antenna charge. Raise the 0.04 ns
@@ -94,12 +94,12 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 
 # Global placement, port buffering, repair and legalization
-PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl place_report.tcl placed.tcl)
+PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_placed.tcl scan_stitch.tcl place_report.tcl placed.tcl)
 
 # Check a placed database in each mode: constraints that match nothing, unconstrained endpoints, slack
 define check_placed
 	for mode in func shift; do \
-	  MODE=$$mode PLACED_ODB=$(1) $(OPENROAD) flow/tcl/check_place.tcl > $(LOGS)/$(2)_check_$$mode.log 2>&1 \
+	  MODE=$$mode PLACED_ODB=$(1) $(3) $(OPENROAD) flow/tcl/check_place.tcl > $(LOGS)/$(2)_check_$$mode.log 2>&1 \
 	    || { tail -20 $(LOGS)/$(2)_check_$$mode.log; exit 1; }; \
 	  grep -E '^(wns|tns|worst slack)' $(LOGS)/$(2)_check_$$mode.log | sed "s/^/$$mode /"; \
 	done
@@ -130,6 +130,63 @@ $(STAMPS)/global_place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	touch $@
 
 global_place: $(STAMPS)/global_place.done
+
+# Clock tree, with timing repair at both corners once the port budgets follow it
+CTS_SCRIPTS = $(addprefix flow/tcl/,padding.tcl cts_repair.tcl)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call hash_inputs,$(STAMPS)/place.sum $(CTS_SCRIPTS),$(call config_sections,Clock tree))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	@echo "Building the clock tree in $(BUILD_DIR)"
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	cp $(RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
+	$(call check_placed,$(BUILD_DIR)/cts.odb,4_1,CLOCK_TREE_BUILT=1)
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# Global routing with repair and antenna diodes
+GRT_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_route_setup.tcl antennas.tcl)
+
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
+	$(call hash_inputs,$(STAMPS)/cts.sum $(GRT_SCRIPTS),$(call config_sections,Routing))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
+	@echo "Routing globally in $(BUILD_DIR)"
+	$(ORFS) clean_route
+	$(ORFS) grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb
+	touch $@
+
+global_route: $(STAMPS)/grt.done
+
+# Detailed routing and fill cells
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	@echo "Routing in detail in $(BUILD_DIR)"
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) route
+	cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# Metal fill, final database, netlist and GDS
+$(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
+	$(call hash_inputs,$(STAMPS)/grt.sum,$(call config_sections,Finishing))
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+	@echo "Finishing in $(BUILD_DIR)"
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $(RESULTS)/scan_chains.txt $(BUILD_DIR)/scan_chains.txt
+	touch $@
+
+final: $(STAMPS)/final.done
 
 # Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD_DIR)/placed.odb

@@ -54,7 +54,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/global_placed.tcl
 export POST_RESIZE_TCL = $(FLOW_TCL)/place_report.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 
@@ -63,6 +63,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_TCL)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finishing
+export USE_FILL = 1

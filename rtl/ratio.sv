@@ -23,15 +23,15 @@ module ratio (
 );
 
   // Schedule, in cycles after the input strobe
-  localparam logic [5:0] STEP_COMPARE = 6'd8;
-  localparam logic [5:0] STEP_WEAK = 6'd9;
-  localparam logic [5:0] STEP_SHIFT_DENOMINATOR = 6'd9;
-  localparam logic [5:0] STEP_DIVIDE = 6'd10;
-  localparam logic [5:0] STEP_SHIFT_FIRST = 6'd16;
-  localparam logic [5:0] STEP_SHIFT_LAST = 6'd19;
-  localparam logic [5:0] STEP_SCALE_FIRST = 6'd37;
-  localparam logic [5:0] STEP_SCALE_LAST = 6'd40;
-  localparam logic [5:0] STEP_OUTPUT = 6'd45;
+  localparam logic [5:0] STEP_COMPARE = 6'd9;
+  localparam logic [5:0] STEP_WEAK = 6'd10;
+  localparam logic [5:0] STEP_SHIFT_DENOMINATOR = 6'd10;
+  localparam logic [5:0] STEP_DIVIDE = 6'd11;
+  localparam logic [5:0] STEP_SHIFT_FIRST = 6'd17;
+  localparam logic [5:0] STEP_SHIFT_LAST = 6'd20;
+  localparam logic [5:0] STEP_SCALE_FIRST = 6'd38;
+  localparam logic [5:0] STEP_SCALE_LAST = 6'd41;
+  localparam logic [5:0] STEP_OUTPUT = 6'd46;
   localparam int DIVIDE_STEPS = 26;
 
   // Carry-save adders of the multiplier, each taking three nodes and adding a sum and a carry node
@@ -70,8 +70,8 @@ module ratio (
   logic        [29:0] high_carry;
   logic        [30:0] high_total;
   logic signed [60:0] product;
-  logic        [5:0]  stage_valid;
-  logic        [5:0][3:0] stage_operation;
+  logic        [6:0]  stage_valid;
+  logic        [6:0][3:0] stage_operation;
 
   logic signed [48:0] accumulator;
   logic        [24:0] accumulator_high;
@@ -79,6 +79,7 @@ module ratio (
   logic        [24:0] pair_low;
   logic        [25:0] pair_high;
   logic signed [48:0] pair_sum;
+  logic        [31:0] floor_copy;
   logic        [1:0]  pair_index;
   logic        [47:0] denominator;
   logic               floor_above_high;
@@ -239,14 +240,14 @@ module ratio (
 
   // Carry the operation along the multiplier
   always_ff @(posedge clk) begin
-    stage_operation <= {stage_operation[4:0], issue_operation};
+    stage_operation <= {stage_operation[5:0], issue_operation};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 6'd0;
+      stage_valid <= 7'd0;
     end else begin
-      stage_valid <= {stage_valid[4:0], issue};
+      stage_valid <= {stage_valid[5:0], issue};
     end
   end
 
@@ -263,13 +264,20 @@ module ratio (
     end
   end
 
+  // Register the pair sum before it is stored, so that the high half's carry has a cycle of its own
   assign pair_high = {accumulator_high, 1'b1} + {product_high, pair_low[24]};
-  assign pair_sum = {pair_high[25:1], pair_low[23:0]};
-  assign pair_index = stage_operation[5][2:1] - 2'd1;
 
   always_ff @(posedge clk) begin
     if (stage_valid[5] && (stage_operation[5] < OPERATION_SCALE_FIRST) && stage_operation[5][0]) begin
-      if (stage_operation[5] == 4'd1) begin
+      pair_sum <= {pair_high[25:1], pair_low[23:0]};
+    end
+  end
+
+  assign pair_index = stage_operation[6][2:1] - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[6] && (stage_operation[6] < OPERATION_SCALE_FIRST) && stage_operation[6][0]) begin
+      if (stage_operation[6] == 4'd1) begin
         denominator <= pair_sum[47:0];
       end else begin
         numerator[pair_index] <= pair_sum;
@@ -298,12 +306,17 @@ module ratio (
     end
   end
 
+  // Copy FLOOR beside the comparison, since the register block lies across the die
+  always_ff @(posedge clk) begin
+    floor_copy <= reference_floor;
+  end
+
   // Compare the denominator with the floor in two halves, then mark a weak reference
   always_ff @(posedge clk) begin
     if (busy && (step == STEP_COMPARE)) begin
-      floor_above_high <= denominator[47:32] < reference_floor[31:16];
-      floor_equal_high <= denominator[47:32] == reference_floor[31:16];
-      floor_above_low <= denominator[31:16] < reference_floor[15:0];
+      floor_above_high <= denominator[47:32] < floor_copy[31:16];
+      floor_equal_high <= denominator[47:32] == floor_copy[31:16];
+      floor_above_low <= denominator[31:16] < floor_copy[15:0];
       denominator_zero_high <= denominator[47:24] == 24'd0;
       denominator_zero_low <= denominator[23:0] == 24'd0;
       shift_amount <= leading_zeros;

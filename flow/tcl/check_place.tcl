@@ -19,6 +19,11 @@ if {[info exists ::env(PLACED_ODB)]} {
 }
 source $platform/setRC.tcl
 
+# Time the built tree once there is one
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints, and stop on any warning, such as a name that matches nothing
 utl::redirectStringBegin
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
@@ -48,7 +53,12 @@ if {[regexp {unconstrained} $messages]} {
 estimate_parasitics -placement
 report_wns
 report_tns
-report_worst_slack -min
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
+    puts "worst slack $corner $delay [sta::format_time [$path slack] 3]"
+  }
+}
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

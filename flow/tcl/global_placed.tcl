@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(FLOW_TCL)/scan_stitch.tcl
+source $::env(FLOW_TCL)/place_report.tcl

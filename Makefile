@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff clean FORCE
 all: final
 
 # Run-time copies of the SRAM views
@@ -191,7 +191,7 @@ final: $(STAMPS)/final.done
 # Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD_DIR)/placed.odb
 check:
-	openroad -no_splash -python scripts/check_floorplan.py --odb $(PLACED) --synth-odb $(RESULTS)/1_synth.odb
+	openroad -no_splash -python scripts/check_floorplan.py --odb $(PLACED) --synth-odb $(RESULTS)/1_synth.odb --stitched
 
 # Bench runs with the RTL's assertions, which signoff's bench build leaves out
 assertions:
@@ -200,6 +200,45 @@ assertions:
 # Constraints and taps by sign-off, before routing
 early:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED) --out $(BUILD)/signoff_early
+
+# Whole sign-off: the signoff command on the final database, then the project's own checks of the
+# targets that the command does not measure. Every check runs; the target fails if any of them failed.
+CHECKS_DIR = $(BUILD_DIR)/checks
+FINAL_ODB = $(BUILD_DIR)/final.odb
+OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin assertions
+
+signoff: final
+	@mkdir -p $(CHECKS_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff; \
+	  echo $$? > $(CHECKS_DIR)/signoff.rc
+	@failed=0; \
+	test "$$(cat $(CHECKS_DIR)/signoff.rc)" = 0 || { echo "FAIL  signoff (exit $$(cat $(CHECKS_DIR)/signoff.rc))"; failed=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  echo "Running $$check, log $(CHECKS_DIR)/$$check.log"; \
+	  if $(MAKE) --no-print-directory own_$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	    echo "pass  $$check"; else echo "FAIL  $$check"; tail -5 $(CHECKS_DIR)/$$check.log; failed=1; fi; \
+	done; \
+	exit $$failed
+
+own_floorplan:
+	openroad -no_splash -python scripts/check_floorplan.py --odb $(FINAL_ODB) --synth-odb $(RESULTS)/1_synth.odb --stitched
+
+own_scan_shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --build $(CHECKS_DIR)/scan_shift
+
+own_four_state:
+	$(PYTHON) scripts/four_state.py --netlist $(BUILD_DIR)/final.v --build $(CHECKS_DIR)/four_state
+
+own_hold_buffers:
+	$(PYTHON) scripts/hold_buffers.py --odb $(FINAL_ODB) --logs $(LOGS) --limit-pct 8
+
+own_sram_clock_skew:
+	$(PYTHON) scripts/sram_clock_skew.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --report $(CHECKS_DIR)/sram_clock_skew.txt
+
+own_margin:
+	$(PYTHON) scripts/cap_margin.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --build $(CHECKS_DIR)/margin --threads $(NUM_CORES)
+
+own_assertions: assertions
 
 # Continuous integration: global placement without timing-driven repair, which takes most of an hour
 # at this size, legalized, then the checks on that database

@@ -359,6 +359,14 @@ placement. ``test_mode`` forces the clock gates open and takes the resets straig
 ends on the first stage of a synchronizer. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode
 ``shift`` holds both at 1 with both clocks at 40 ns.
 
+The chains are stitched after global placement. The ``core_clk`` flops are cut by position into seven
+vertical strips of equal count, one for each chain. A chain climbs the west half of its strip and comes back
+down the east half, row band by row band, so that both its ends lie near the scan pins on the south edge.
+Chain 7 takes the 174 ``ring_clk`` flops of the ring interface and the ring half of the bridge. Where a chain
+would end on a synchronizer's first stage, that flop changes places with the last flop before it that is not
+one. The stitcher writes the order of every chain to ``scan_chains.txt`` beside the final netlist, and the
+scan shift simulation flushes a pattern through each chain against that order.
+
 Pin timing
 ----------
 

@@ -67,6 +67,9 @@ export PRE_CTS_TCL = $(FLOW_TCL)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
+
+# Repair to the +0.3 ns that the kit update needs at ss, not to zero
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_REPORT_METRICS = 1
 
 # Routing

@@ -20,7 +20,7 @@ TARGET_UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.02
 DIE_ASPECT = 1.4
 TOP_EDGE_TOLERANCE = 0.1
-SYNCHRONIZER_FIRST_STAGE = re.compile(r"sync.*stage1|sync.*first|stage1.*sync")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"_sync/(u_release/)?first_stage")
 
 
 class Check:
@@ -71,10 +71,12 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def cell_area(block):
+def cell_area(block, physical=True):
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if not physical and re.search(r"__(fill|decap|tapvpwrvgnd|fakediode|diode)_", master.getName()):
+            continue
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
         if master.isBlock():
             macros += area
@@ -103,6 +105,9 @@ def check_outline(check, block, synth_block):
     utilization = (cells + macros) / core_area
     check.result(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization at floorplan {utilization:.1%} (synthesized cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)")
+    placed_cells, _ = cell_area(block, physical=False)
+    print(f"note  utilization of this database {(placed_cells + macros) / core_area:.1%} "
+          f"(cells without fill, decap and taps {placed_cells:.0f} um2)", flush=True)
 
 
 def check_macros(check, block, roles, numbers):
@@ -277,7 +282,7 @@ def clock_source(iterm, depth=0):
     return None
 
 
-def check_scan(check, block):
+def check_scan(check, block, stitched):
     print("Scan", flush=True)
     flops = [inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__s?e?df", inst.getMaster().getName())]
     plain = [inst.getName() for inst in flops if not re.match(r"sky130_fd_sc_hd__se?df", inst.getMaster().getName())]
@@ -308,7 +313,7 @@ def check_scan(check, block):
 
     starts = [next_stage(block.findBTerm(f"scan_in[{chain}]").getNet()) for chain in range(8)]
     if all(start is None for start in starts):
-        print("note  the chains are not stitched yet", flush=True)
+        check.result(not stitched, "the chains are stitched")
         return
     covered = 0
     for chain in range(8):
@@ -334,6 +339,7 @@ def main():
     parser.add_argument("--synth-odb", required=True, help="synthesized database, before scan and repair")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--roles", default="flow/tcl/macro_roles.tcl")
+    parser.add_argument("--stitched", action="store_true", help="fail unless the scan chains are stitched")
     args = parser.parse_args()
 
     check = Check()
@@ -347,7 +353,7 @@ def main():
     check_outline(check, block, synth_block)
     check_macros(check, block, roles, numbers)
     check_pins(check, block)
-    check_scan(check, block)
+    check_scan(check, block, args.stitched)
 
     verdict = "FLOORPLAN PASS" if check.failures == 0 else f"FLOORPLAN FAIL ({check.failures} failed)"
     print(verdict, flush=True)

@@ -1,6 +1,9 @@
 include = "signoff/if_detector.limits.toml"
 design = "design.json"
 
+# 140,000 placed instances: gate-level runs and extraction take several times the default time-outs
+patience = 4
+
 [vars]
 build = "build/if_detector"
 

@@ -38,3 +38,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# Crossings of the ring bridge and the resets (plan, Clocks, resets and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.acknowledge", "u_ring_bridge.request"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_release.first_stage", "u_ring_reset_sync.u_release.q"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_release.first_stage", "u_core_reset_sync.u_release.q"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_release.q", "u_ring_reset_sync.u_release.q"]
+reason = "each domain's reset crosses as a level through a two-flop synchronizer and clears the other half of the bridge synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.command", "u_ring_if.access_wdata", "u_ring_if.access_address"]
+to = ["u_ring_bridge.host_write", "u_ring_bridge.host_wdata", "u_ring_bridge.host_address"]
+reason = "command, address and write data are held by the ring side while its request is high, and the core captures them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_status", "u_ring_bridge.held_rdata"]
+to = ["u_ring_bridge.access_status", "u_ring_bridge.access_rdata"]
+reason = "status and read word are held by the core while its acknowledge is high, and the ring side takes them after the synchronized acknowledge"

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+# SRAM clock skew
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import time
+
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CELL_LIBS = {
+    "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
+    "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
+}
+LAUNCH_PINS = ("addr0", "din0", "csb0", "web0")
+SESSION_TIMEOUT = 3 * 3600
+
+
+def fail(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def tcl(design, command):
+    if design.evalTclString(f"catch {{{command}}} ::script_message") != "0":
+        raise RuntimeError(f"{command}: {design.evalTclString('set ::script_message')}")
+
+
+def is_clock(design, iterm):
+    name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+    return design.evalTclString(f"sta::is_clock [sta::find_pin {{{name}}}]") == "1"
+
+
+def clock_arrival(design, timing, inst, pin=None):
+    from openroad import Timing
+    clocks = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and pin in (None, iterm.getMTerm().getName()) and is_clock(design, iterm)]
+    if len(clocks) != 1:
+        return None
+    arrival = timing.getPinArrival(clocks[0], Timing.Rise, Timing.Max)
+    return None if timing.isTimeInf(arrival) else arrival * 1e9
+
+
+def output_of(inst):
+    return next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+
+
+def input_of(inst):
+    return next(iterm for iterm in inst.getITerms() if iterm.isInputSignal())
+
+
+def captures(design, iterm):
+    # Walk forward through buffers and inverters, and count a register at its D pin only, not at a scan input
+    found = set()
+    pending = [iterm.getNet()]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        for load in net.getITerms():
+            if not load.isInputSignal():
+                continue
+            inst = load.getInst()
+            master = inst.getMaster()
+            if design.isBuffer(master) or design.isInverter(master):
+                pending.append(output_of(inst).getNet())
+            elif design.isSequential(master) and load.getMTerm().getName() == "D":
+                found.add(inst)
+    return found
+
+
+def launcher(design, iterm):
+    # Walk back through buffers and inverters to a register, or give up at any other driver
+    net = iterm.getNet()
+    while net is not None:
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster()
+        if design.isBuffer(master) or design.isInverter(master):
+            net = input_of(inst).getNet()
+        elif design.isSequential(master):
+            return inst
+        else:
+            return None
+    return None
+
+
+def measure(args):
+    from openroad import Design, Tech, Timing
+
+    # Read one corner's Liberty and the database
+    tech = Tech()
+    cell_lib_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+    tech.readLiberty(os.path.join(cell_lib_dir, CELL_LIBS[args.corner]))
+    for name in sorted(os.listdir(args.kit)):
+        if name.endswith(".lib"):
+            tech.readLiberty(os.path.join(args.kit, name))
+    design = Design(tech)
+    design.readDb(args.odb)
+    print(f"Read {args.odb} at the {args.corner} corner", flush=True)
+
+    # Set up parasitics before the constraints, which measure the tree's mean arrival as they are read
+    if args.spef_dir:
+        tcl(design, f"read_spef {os.path.join(args.spef_dir, args.corner + '.spef')}")
+    else:
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd")
+        tcl(design, f"source {platform}/setRC.tcl")
+        tcl(design, "estimate_parasitics -placement")
+
+    # Read the constraints with a propagated clock, and stop on any warning, such as a name that matches nothing
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString("utl::redirectStringBegin")
+    try:
+        tcl(design, f"read_sdc {args.sdc}")
+    finally:
+        messages = design.evalTclString("utl::redirectStringEnd")
+    print(messages, flush=True)
+    if re.search(r"WARNING|ERROR", messages):
+        raise RuntimeError(f"{args.sdc} gave warnings")
+    if design.evalTclString("llength [all_clocks]") == "0":
+        raise RuntimeError(f"{args.sdc} defines no clock")
+    ideal = design.evalTclString("lmap clock [all_clocks] {if {[get_property $clock is_propagated]} continue; get_name $clock}")
+    if ideal:
+        raise RuntimeError(f"clocks {ideal} are not propagated")
+    timing = Timing(design)
+
+    # Follow each SRAM's port 0 to its registers
+    srams = []
+    for inst in design.getBlock().getInsts():
+        if not inst.getMaster().isBlock() or inst.findITerm("clk0") is None:
+            continue
+        capture = set()
+        launch = set()
+        unregistered = 0
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName().split("[")[0]
+            if pin == "dout0":
+                capture |= captures(design, iterm)
+            elif pin in LAUNCH_PINS and iterm.getNet() is not None:
+                register = launcher(design, iterm)
+                if register is None:
+                    unregistered += 1
+                else:
+                    launch.add(register)
+        srams.append({
+            "name": inst.getName().replace("\\", ""),
+            "clock": clock_arrival(design, timing, inst, "clk0"),
+            "capture": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in capture},
+            "launch": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in launch},
+            "unregistered": unregistered,
+        })
+        print(f"{srams[-1]['name']}: {len(capture)} capture and {len(launch)} launch registers", flush=True)
+
+    with open(args.json, "w") as handle:
+        json.dump(srams, handle)
+
+
+def run_corner(args, corner, folder):
+    json_path = os.path.join(folder, f"{corner}.json")
+    log_path = os.path.join(folder, f"{corner}.log")
+    command = ["openroad", "-no_splash", "-threads", "2", "-python", os.path.abspath(__file__),
+               "--corner", corner, "--json", json_path, "--odb", args.odb, "--kit", args.kit, "--sdc", args.sdc]
+    if args.spef_dir:
+        command += ["--spef-dir", args.spef_dir]
+    print(f"Timing the {corner} corner in openroad", flush=True)
+    start = time.monotonic()
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, cwd=PROJECT_ROOT, stdin=subprocess.DEVNULL, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+    except FileNotFoundError:
+        fail("openroad is not on PATH")
+    except subprocess.TimeoutExpired:
+        fail(f"the {corner} session ran past {SESSION_TIMEOUT} s")
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    if result.returncode != 0 or not os.path.exists(json_path):
+        print("\n".join(lines[-30:]))
+        fail(f"the {corner} session exited with code {result.returncode}")
+    for line in lines:
+        if line.startswith(("[ERROR", "Error")):
+            print(line)
+            fail(f"the {corner} session reported an error")
+
+    # Pass on the session's warnings
+    warnings = [line for line in lines if line.startswith("[WARNING") and "ORD-0039" not in line]
+    for line in warnings[:5]:
+        print(f"{corner}: {line}")
+    if len(warnings) > 5:
+        print(f"{corner}: {len(warnings) - 5} more warnings")
+    with open(json_path) as handle:
+        srams = json.load(handle)
+    print(f"{corner}: {len(srams)} SRAMs traced in {time.monotonic() - start:.0f} s", flush=True)
+    return srams
+
+
+def skews(sram, kind):
+    return [arrival - sram["clock"] for arrival in sram[kind].values() if arrival is not None]
+
+
+def span(values):
+    if not values:
+        return f"{'-':>7} {'-':>7}"
+    return f"{min(values):7.3f} {max(values):7.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock skew between each SRAM's clk0 and its port 0 registers")
+    parser.add_argument("--odb", required=True, help="database after the clock tree")
+    parser.add_argument("--kit", required=True, help="folder with the SRAM Liberty copies")
+    parser.add_argument("--spef-dir", help="folder with slow.spef and fast.spef, else placement estimates")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints, relative to the project root")
+    parser.add_argument("--limit", type=float, default=0.3, help="largest allowed |skew| in ns")
+    parser.add_argument("--srams", type=int, default=10, help="least number of SRAMs expected")
+    parser.add_argument("--report", help="file for the tables")
+    parser.add_argument("--corner", choices=sorted(CELL_LIBS), help=argparse.SUPPRESS)
+    parser.add_argument("--json", help=argparse.SUPPRESS)
+    args = parser.parse_args()
+
+    # Inside openroad, measure one corner
+    if args.corner:
+        measure(args)
+        return
+
+    # Check the inputs
+    args.odb = os.path.abspath(args.odb)
+    args.kit = os.path.abspath(args.kit)
+    args.sdc = os.path.join(PROJECT_ROOT, args.sdc)
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        if variable not in os.environ:
+            fail(f"{variable} is not set")
+    if not os.path.isfile(args.odb):
+        fail(f"no database {args.odb}")
+    if not os.path.isdir(args.kit) or not any(name.endswith(".lib") for name in os.listdir(args.kit)):
+        fail(f"no SRAM Liberty in {args.kit}")
+    if not os.path.isfile(args.sdc):
+        fail(f"no constraints {args.sdc}")
+    if args.spef_dir:
+        args.spef_dir = os.path.abspath(args.spef_dir)
+        for corner in CELL_LIBS:
+            if not os.path.isfile(os.path.join(args.spef_dir, f"{corner}.spef")):
+                fail(f"no {corner}.spef in {args.spef_dir}")
+
+    # Time each corner in a session of its own, so that no arrival of one corner shows up in the other
+    with tempfile.TemporaryDirectory() as folder:
+        results = {corner: run_corner(args, corner, folder) for corner in CELL_LIBS}
+
+    # Tabulate and judge
+    lines = [f"SRAM clock skew, register clock minus SRAM clk0, late rising arrivals in ns, "
+             f"limit {args.limit:.3f}", f"Database {args.odb}",
+             f"Parasitics {'from ' + args.spef_dir if args.spef_dir else 'estimated from placement'}"]
+    faults = []
+    for corner, srams in results.items():
+        lines += ["", f"Corner {corner}",
+                  f"{'SRAM':<48} {'clk0':>6} {'capture':>7} {'min':>7} {'max':>7} {'launch':>6} {'min':>7} {'max':>7}"
+                  f" {'unreg':>5}"]
+        if len(srams) < args.srams:
+            faults.append(f"{corner}: {len(srams)} SRAMs found, {args.srams} expected")
+        for sram in sorted(srams, key=lambda item: item["name"]):
+            name = sram["name"]
+            if sram["clock"] is None:
+                faults.append(f"{corner}: {name} has no clock arrival at clk0")
+                lines.append(f"{name:<48} {'-':>6}")
+                continue
+            capture = skews(sram, "capture")
+            launch = skews(sram, "launch")
+            lines.append(f"{name:<48} {sram['clock']:6.3f} {len(sram['capture']):7d} {span(capture)} "
+                         f"{len(sram['launch']):6d} {span(launch)} {sram['unregistered']:5d}")
+            if not sram["capture"]:
+                faults.append(f"{corner}: {name} has no capture register")
+            for kind in ("capture", "launch"):
+                unclocked = [register for register, arrival in sram[kind].items() if arrival is None]
+                if unclocked:
+                    faults.append(f"{corner}: {len(unclocked)} {kind} registers of {name} have no clock arrival, "
+                                  f"such as {unclocked[0]}")
+                over = sorted((abs(arrival - sram["clock"]), register) for register, arrival in sram[kind].items()
+                              if arrival is not None and abs(arrival - sram["clock"]) > args.limit)
+                if over:
+                    worst, register = over[-1]
+                    skew = sram[kind][register] - sram["clock"]
+                    faults.append(f"{corner}: {len(over)} {kind} registers of {name} exceed the limit, "
+                                  f"worst {register} at {skew:+.3f} ns")
+    lines.append("")
+    lines += [f"FAIL {fault}" for fault in faults]
+    lines.append(f"{'FAIL' if faults else 'PASS'}: {len(faults)} faults")
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write(text + "\n")
+        print(f"Wrote {args.report}")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -78,10 +78,12 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum $(KIT_DIR)/views.done
 synth: $(STAMPS)/synth.done
 
 # Floorplan, pins, scan replacement, macros, taps and power grid
+# The flow reads the func constraints with the scan enable free; shift.sdc is for sign-off alone.
+FLOW_SDC = $(addprefix constraints/,flow.sdc func.sdc common.sdc bridge.sdc)
 FLOORPLAN_SCRIPTS = $(addprefix flow/tcl/,die.tcl pins.tcl scan.tcl macro_roles.tcl floorplan.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
-	$(call hash_inputs,$(STAMPS)/synth.sum $(wildcard constraints/*.sdc) $(FLOORPLAN_SCRIPTS),$(call config_sections,Floorplan))
+	$(call hash_inputs,$(STAMPS)/synth.sum $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(call config_sections,Floorplan))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 	@echo "Floorplanning in $(BUILD_DIR)"
@@ -132,7 +134,7 @@ $(STAMPS)/global_place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 global_place: $(STAMPS)/global_place.done
 
 # Clock tree, with timing repair at both corners once the port budgets follow it
-CTS_SCRIPTS = $(addprefix flow/tcl/,padding.tcl cts_repair.tcl)
+CTS_SCRIPTS = $(addprefix flow/tcl/,padding.tcl cts_setup.tcl cts_repair.tcl)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call hash_inputs,$(STAMPS)/place.sum $(CTS_SCRIPTS),$(call config_sections,Clock tree))

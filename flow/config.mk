@@ -63,7 +63,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_TCL)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_TCL)/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -15,6 +15,6 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RULES)
 report_checks -path_delay max -group_path_count 5 -format end
-set path [find_timing_paths -path_delay max -group_path_count 1]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 puts "worst setup slack [sta::format_time [$path slack] 3]"
 puts "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 3]"

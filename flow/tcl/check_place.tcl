@@ -55,10 +55,14 @@ report_wns
 report_tns
 foreach corner {slow fast} {
   foreach delay {max min} {
-    set path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     puts "worst slack $corner $delay [sta::format_time [$path slack] 3]"
   }
 }
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format end
+}
+report_checks -path_delay min -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators

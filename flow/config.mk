@@ -50,7 +50,9 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Spread the logic over the middle band. At 0.60 the units packed into clusters, the east third of
+# the band stayed empty, and global routing overflowed by 374,000 over the band on met1 to met4.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/padding.tcl

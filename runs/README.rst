@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the full design. Slack is the worst setup slack at ss 1.60 V 100 C in
-mode ``func`` with placement parasitics, and hold the worst hold slack at ff before the clock tree. Overflow
-and DRC count need global and detailed routing, which no run has reached yet.
+mode ``func`` with placement parasitics at the last stage reached, and hold the worst hold slack at ff, with
+ideal clocks before the clock tree and propagated after it. Overflow is global routing's total, and the DRC
+count needs detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -63,5 +64,27 @@ and DRC count need global and detailed routing, which no run has reached yet.
      - 691,762
      - 73,516
      - speed-mapped-placement.rst
+   * - r04
+     - ce047dc
+     - clock tree, repair
+     - -0.82
+     - -7.78
+     - +0.12
+     - not converged
+     - not routed
+     - 695,103
+     - 73,817
+     - first-full-pass.rst
+   * - r05
+     - 8863574
+     - clock tree, repair, global route stopped
+     - +0.12
+     - 0
+     - +0.13
+     - 373,864
+     - not routed
+     - 695,103
+     - 73,817
+     - first-full-pass.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

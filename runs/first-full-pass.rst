@@ -1,0 +1,116 @@
+First pass through the clock tree and global routing
+====================================================
+
+Runs r04 and r05 took the full design past placement for the first time: ``make global_route NUM_CORES=12``
+from a clean build folder, with scan chains stitched after global placement. Both stopped at global
+routing, which did not converge. Run r06 repeats placement at a lower density.
+
+Placement (r04, commit ce047dc)
+-------------------------------
+
+Synthesis gave 73,817 cells. The stitcher built seven chains of 1,601 or 1,602 flops on ``core_clk`` and one
+of 174 on ``ring_clk``, and ``scripts/check_floorplan.py --stitched`` traced all eight from ``scan_in`` to
+``scan_out``. Timing-driven global placement took 46 minutes and repair 45 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func
+     - After global placement
+     - After repair and legalization
+   * - Worst setup slack at ss (ns)
+     - -0.76
+     - -0.45
+   * - TNS at ss (ns)
+     - -12.80
+     - -1.20
+   * - Worst hold slack at ff, ideal clocks (ns)
+     -
+     - +0.05
+
+The FLOOR path of r03 is gone. The worst endpoint is the ratio unit's divider remainder, -0.45 ns.
+
+First clock tree (r04)
+----------------------
+
+The stock tree builder split ``core_clk`` into a macro tree and a register tree::
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 29 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 9890 sinks.
+   [INFO CTS-0033] Balancing latency for clock core_clk
+   [INFO CTS-0036]  inserted 52 delay buffers
+
+The 29 macro sinks were the 20 SRAM clock pins and the nine clock gates. To match the SRAMs, three delay
+buffers (1.6 ns) went in at the root of the register tree, so the gated branches reached their flops
+1.35 ns before the free ones. Hold repair then put delay cells on FIR paths from gated to free flops,
+and setup at ss fell to -0.82 ns (``u_fir_b2/out_i``). The port itself drove 0.47 pF to the two tree roots,
+with 1.97 ns of slew against the 0.75 ns limit. Eight of ten SRAMs were 0.3 to 1.4 ns off their
+registers (``scripts/sram_clock_skew.py``).
+
+Second clock tree (r05, commit 8863574)
+---------------------------------------
+
+The SRAM clock pins now leave the net while the tree is built and join the leaf net of their capture
+registers afterwards, the builder balances levels across the gates (``-balance_levels``), and a root
+buffer sits 20 um inside each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r04
+     - r05
+   * - Worst setup slack, func, ss (ns)
+     - -0.82
+     - +0.12
+   * - TNS, func, ss (ns)
+     - -7.78
+     - 0
+   * - Worst hold slack, func, ff (ns)
+     - +0.12
+     - +0.13
+   * - Worst hold slack, shift, ss (ns)
+     - -0.80
+     - -0.43
+   * - Hold buffers
+     - 1,768 (1.73% of cell area)
+     - 926 (0.92%)
+   * - Worst SRAM clock skew at ss (ns)
+     - -1.37
+     - -0.77
+
+The remaining shift hold misses were removal checks of the reset synchronizers, whose reset comes
+straight from the pin in test mode. The shift constraints now treat the reset pins as in func (one
+period, no hold check), since they stay deasserted while the chains shift.
+
+The SRAM skew check still fails on seven SRAMs. The capture registers of point buffers 0, 1 and 3 were
+placed hundreds of microns from their SRAMs, behind chains of repair buffers, so the SRAM's clock pin
+hangs at the end of a long wire from their leaf. The plan puts these registers at the SRAM pins, and
+placement does not yet enforce it. A region for each wrapper's registers in front of its SRAM's pin edge
+is the next floorplan change.
+
+Global routing (r05)
+--------------------
+
+Global routing did not converge. The flow's run was stopped at its 22nd congestion iteration, and a probe
+with three iterations on the same database gave::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            727034        414270           56.98%            15 /  2 / 62685
+   met2            767670        632433           82.38%             1 / 32 / 206761
+   met3            730224        366017           50.12%            11 /  2 / 37105
+   met4            476803        299734           62.86%             1 / 11 / 67313
+   Total          2701731       1712454           63.38%            28 / 47 / 373864
+
+Binned by 250 um, the overflow covered the middle band from the west edge to x = 2,500 um, and nothing lay
+east of it. At a placement density of 0.60 the units had packed into clusters with the east third of the
+band empty, as the picture below shows. Run r06 places at 0.40 and gives global
+routing more of met1 and met2 (adjustments 0.40, 0.30, 0.15, 0.15).
+
+Not run: detailed routing, fill, GDS, the sign-off run and the scan, four-state and margin checks on a
+final netlist.
+
+.. image:: r04-placement.png
+
+Placed cells of r04, coloured by unit (``scripts/layout_picture.py``). The SRAMs are grey blocks, and the
+grey cells are repair buffers and cells outside the named units.

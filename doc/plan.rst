@@ -367,6 +367,20 @@ would end on a synchronizer's first stage, that flop changes places with the las
 one. The stitcher writes the order of every chain to ``scan_chains.txt`` beside the final netlist, and the
 scan shift simulation flushes a pattern through each chain against that order.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge and ``ring_clk`` on the north edge, and each drives a root buffer 20 um
+inside its pin, so that the port sees one short load. The tree builder balances levels across the nine
+clock gates, whose branches would otherwise arrive early. The SRAMs stay off the net while the tree is
+built, because the builder would give them a tree of their own and delay the register tree to match it.
+Each SRAM's two clock pins then join the leaf net that clocks its capture registers. Each SRAM's clock must
+reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
+path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks
+this on the clock tree and the final database. After the tree is built, the constraints are read again
+so that port delays count from its mean arrival, and setup is repaired to +0.3 ns at ss and hold to
++0.15 ns at ff.
+
 Pin timing
 ----------
 
@@ -422,10 +436,30 @@ Floorplan
 
 The die is a rectangle 1.4 wide by 1 tall. The core is sized so that the synthesized standard cells, before
 scan and repair, and the SRAMs fill 45% of it. The first estimate of 0.45 mm2 of cells gave about 6.5 mm2,
-or 3.0 by 2.15 mm. The full RTL synthesizes to 73,516 cells and 0.69 mm2 (speed-mapped, MACS = 1), about
-twice the estimate of 38,000 cells, so the die grows to 3,162 by 2,258 um. The floorplan script derives
-these figures from each synthesis, and the outline is fixed at RTL freeze. SRAMs block met1 to met4, so no
-signal crosses them.
+or 3.0 by 2.15 mm. The full RTL synthesizes to about twice the estimate of 38,000 cells, so the die grows.
+SRAMs block met1 to met4, so no signal crosses them.
+
+The RTL is frozen at commit ce047dc, and the outline with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells (speed-mapped, MACS = 1)
+     - 73,817
+   * - Synthesized cell area, before scan and repair
+     - 695,103 um2
+   * - SRAM area
+     - 2,470,081 um2
+   * - Core area at 45%
+     - 7,026,619 um2 (10 um margin on every side)
+   * - Die
+     - 3,163 x 2,259 um, 7,145,217 um2
+
+The floorplan script still derives the outline from the synthesized areas, and the floorplan check fails
+when the result is not the frozen die. A later RTL change needs a reason from a report, a review or a
+failing test, and keeps this outline.
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,7 @@ SUPPLY_PIN_LAYER = "met5"
 TARGET_UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.02
 DIE_ASPECT = 1.4
+FROZEN_DIE = (3163.0, 2259.0)
 TOP_EDGE_TOLERANCE = 0.1
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"_sync/(u_release/)?first_stage")
 
@@ -100,6 +101,8 @@ def check_outline(check, block, synth_block):
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     check.result(abs(aspect - DIE_ASPECT) < 0.01, f"die {microns(block, die.dx()):.0f} x {microns(block, die.dy()):.0f} um, aspect {aspect:.3f}")
+    size = (microns(block, die.dx()), microns(block, die.dy()))
+    check.result(size == FROZEN_DIE, f"die is the outline frozen with the RTL, {FROZEN_DIE[0]:.0f} x {FROZEN_DIE[1]:.0f} um")
     cells, macros = cell_area(synth_block)
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = (cells + macros) / core_area

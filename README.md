@@ -5,40 +5,53 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![Placed if_detector, cells coloured by unit](runs/speed-mapped-placement.png)
+![Placed if_detector of run r04, cells coloured by unit](runs/r04-placement.png)
 
-The design is **not signed off**. The RTL is complete and passes its bench, and the flow reaches
-placement, where the worst setup slack at ss is -0.27 ns (run r03). Clock tree, routing, sign-off and the kit-update ECO have not been run.
+The design is **not signed off**. The RTL is frozen (commit ce047dc) and passes its bench. The flow reaches
+the clock tree, where setup at ss is +0.12 ns and hold at ff +0.13 ns (run r05). Global routing did not
+converge at a placement density of 0.60, and run r06 places at 0.40. Detailed routing, GDS, the sign-off run
+and the kit-update ECO have not been run.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | Placed: -0.27 ns, one endpoint (r03, speed-mapped); the placement aim is -0.6 ns | run r03, commit 090a0e8 |
-| Ring clock 25 MHz, 1 ns uncertainty | Placed: no ring path below 0 ns | run r03 |
-| One output per receiver every 64 cycles at R = 32 | 64 (`FIGURE output_cycles 64`) | bench, commit 090a0e8 |
-| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, commit 090a0e8 |
-| About 38,000 cells (ceiling 76,000) | 73,516 after synthesis (speed-mapped, MACS = 1) | r03, commit 090a0e8 |
-| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | r03 floorplan |
-| Outline 1.4 : 1 at 45% starting utilization | 3,162 x 2,258 um die, 45.0% | r03 floorplan |
-| Routed setup slack of +0.3 ns at ss, hold at ff | not routed | |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | After the clock tree: +0.12 ns setup, TNS 0 (placement parasitics) | run r05, commit 8863574 |
+| Ring clock 25 MHz, 1 ns uncertainty | After the clock tree: no ring path below 0 ns | run r05 |
+| Hold 50 ps uncertainty, at ff | After the clock tree: +0.13 ns in func | run r05 |
+| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, commit a465331 |
+| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions` |
+| About 38,000 cells (ceiling 76,000) | 73,817 after synthesis (speed-mapped, MACS = 1) | r04, commit ce047dc |
+| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | r04 floorplan |
+| Outline 1.4 : 1 at 45% starting utilization | 3,163 x 2,259 um die, 45.0%, frozen with the RTL | r04 floorplan |
+| Routed setup slack of +0.3 ns at ss, checked with met1 to met3 capacitance x 1.12 | not routed | |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not run | |
-| Hold buffers under 8% of cell area | no clock tree yet | |
-| Coverage 90% of lines and branches | 98.4% lines, 96.0% branches | signoff coverage, commit 5e94d47 |
-| Mutants 85% over all modules, 70% in control | 80% (24 of 30), 90% (18 of 20) | signoff mutants, commit 5e94d47 |
-| Kit-update ECO | not started | |
+| Hold buffers under 8% of cell area | 0.92% after the clock tree (926 buffers) | run r05, `scripts/hold_buffers.py` |
+| Coverage 90% of lines and branches | 98.4% lines, 96.3% branches | signoff coverage, commit a465331 |
+| Mutants 85% over all modules, 70% in control | 86.7% (26 of 30), 85% (17 of 20) | signoff mutants, commit a465331 |
+| Kit-update ECO | not started; `scripts/kit_update.py` writes the updated views | |
+
+## RTL freeze
+
+The RTL is frozen at commit ce047dc, after the ratio unit's last pipeline change. The outline is frozen with
+it: 73,817 synthesized cells of 695,103 um2 and SRAMs of 2,470,081 um2 fill a core of 7,026,619 um2 to 45%,
+which gives a die of 3,163 x 2,259 um (7.15 mm2). `scripts/check_floorplan.py` fails on any other die. A
+later RTL change needs a reason from a report, a review or a failing test. The checks on the final netlist
+(equivalence, crossings, structure, the bench on netlists) have not run yet, so they may still call for one.
 
 ## What is open
 
-Every miss of a whole sign-off run stands in `signoff/pending` with its reason. In short:
+Every miss of a whole sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Mutants over all modules: 24 of 30 caught against a bar of 26. The six survivors and why no test at the
-  ports sees them are in `runs/bench-and-mutants.rst`.
-- No clock tree, routing, GDS, power or IR figures yet, so no whole sign-off run.
-- Scan chains are not stitched. Every flop is a scan flop from the floorplan on.
-- 27 SRAM address pins miss the flow's slew limit at placement.
-- Cell count: the specification estimated about 38,000 cells, and the full RTL synthesizes to 73,516 cells and
-  0.69 mm2, recorded in `runs/trial-synthesis.rst`. It passes signoff's size check.
+- Global routing overflowed by 373,864 at a placement density of 0.60 (run r05). Run r06 places at 0.40.
+- No detailed routing, GDS, power or IR figures yet, so no whole sign-off run. `make signoff` exists but
+  has not been run to its end.
+- SRAM clock skew: seven SRAMs are beyond 0.3 ns of their registers after the clock tree (worst -0.77 ns),
+  because placement left the capture registers of three point buffers far from their SRAMs.
+- The scan shift and four-state simulations have run on a netlist stitched at the floorplan, not on a
+  final netlist.
+- Cell count: the specification estimated about 38,000 cells, and the full RTL synthesizes to 73,817. It
+  passes signoff's size check.
 
 ## Using it
 
@@ -52,8 +65,17 @@ block globally in `build/ci`, then runs `signoff run --early` on that database a
 `scripts/check_floorplan.py`. It took 17 minutes in a clean clone with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about
-55 minutes), `make check` and `make early`. `NUM_CORES` sets the thread count (4 by default) and `BUILD`
-the build folder (`build/if_detector`). Each stage runs again only when the content of its inputs changes.
+95 minutes at 12 threads), `make cts`, `make global_route`, `make route`, `make final` (fill, final
+database, netlist and GDS), `make check` and `make early`. `NUM_CORES` sets the thread count (4 by
+default) and `BUILD` the build folder (`build/if_detector`). Each stage runs again only when the content of
+its inputs changes.
+
+`make signoff` builds to GDS from a clean checkout, then runs `signoff run signoff/if_detector.toml`
+(every group, both modes, with `--record`) and the project's own checks: floorplan and scan chains, scan
+shift simulation, four-state simulation, hold-buffer area, SRAM clock skew, the capacitance margin of the
+kit update and the bench with assertions. Every check runs even when another fails, and the target fails
+if any did. No run of it has reached its end yet; placement, clock tree and global routing alone took over
+two hours at 12 threads.
 
 ## Layout of the repository
 
@@ -76,6 +98,6 @@ the build folder (`build/if_detector`). Each stage runs again only when the cont
   check builds without Verilator's `--assert`, so the RTL's assertions are run by `make assertions`
   (`scripts/assertion_bench.py`) instead.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD 26Q2 and Yosys 0.69 with `read_slang`.
-- Verilator 5.046 (bench), Icarus Verilog 13 (planned four-state check), KLayout 0.30 with its Python module
+- Verilator 5.046 (bench), Icarus Verilog 13 (scan shift and four-state simulations of the netlist), KLayout 0.30 with its Python module
   in `$PYTHON_EXE` (layout picture), Python 3.
 - The sky130A kit in `$PDK_ROOT`: sky130_fd_sc_hd and sky130_sram_macros.

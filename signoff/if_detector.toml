@@ -75,3 +75,17 @@ scheme = "qualified"
 from = ["u_ring_bridge.held_status", "u_ring_bridge.held_rdata"]
 to = ["u_ring_bridge.access_status", "u_ring_bridge.access_rdata"]
 reason = "status and read word are held by the core while its acknowledge is high, and the ring side takes them after the synchronized acknowledge"
+
+# Scan pins in func, at a quarter of each clock's period outside, as the func constraints give them.
+# The chains shift only in mode shift; in func they carry no data, but the stitched paths are timed.
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]

@@ -89,6 +89,16 @@ hangs at the end of a long wire from their leaf. The plan puts these registers a
 placement does not yet enforce it. A region for each wrapper's registers in front of its SRAM's pin edge
 is the next floorplan change.
 
+The netlist of r05's clock tree database (written without tap, decap and fill cells) passed
+``scripts/scan_shift.py``: every chain gave its stream back with a delay of exactly its recorded length
+(1,601 or 1,602 flops on ``core_clk``, 174 on ``ring_clk``), in 181 s of Icarus. It also passed
+``scripts/four_state.py``: no control output was unknown after reset, in 18 s.
+
+A fence for each wrapper's capture registers, in front of the SRAM's port 0 pins, was tried on the
+floorplan database with a plain global placement. OpenROAD's global placer took the ten regions, but
+diverged at its first iteration (``GPL-0304``) with strips of 16 and of 41 um. The fences are not in
+the flow yet.
+
 Global routing (r05)
 --------------------
 

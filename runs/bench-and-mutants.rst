@@ -102,8 +102,15 @@ in control logic (85%, bar 70%), so the open row for all modules was removed. Th
    * - ``u_sequencer.hold_mode`` never reset (control)
      - Every bench run writes the mode before it starts a sweep, so the reset value is never read
 
-Each survivor remains a gap in the bench, in the sense that a test at the ports could be written for the
-reset values (a sweep started with no mode written, for ``hold_mode``) and none has been yet.
+Two tests were then added for them. Run ``handshake`` now starts a sweep straight after a core reset with
+``CTRL`` at its reset value plus ``run``, and checks one stepped sweep, the status and the position. Run
+``load`` sends write frames of 9, 12, 16 and 40 bytes and checks BAD_FRAME, an unchanged register and a
+correct write after each. Both pass on the design and fail on a broken bench copy, but the mutant run
+after them gave the same 26 of 30 and 17 of 20 with the same survivors. A start reloads the hold mode, the
+ring interface takes no data from an over-long frame, and the first FIR result after a reset needs a full
+filter window, so the reset values of ``hold_mode`` and ``start_local`` and the changed capture condition
+never reach the ports in about 1,800 random sequences of writes, frames and resets that were tried. That
+rests on those trials only; the prover did not settle the three.
 
 Known weaknesses of the bench
 -----------------------------

@@ -1077,6 +1077,7 @@ module if_detector_tb;
     wait_cycles(20);
     check(trim_count == first_trim, "bad frames wrote nothing (no stim_trim_valid)");
     expect_read(A_TRIM, 32'h00005AA5, "TRIM unchanged after bad frames");
+    overlong_writes();
 
     section("forwarding: hop count decreased, responses unchanged, two ring cycles, byte for byte");
     for (int f = 1; f <= 5; f++)
@@ -1214,6 +1215,37 @@ module if_detector_tb;
     for (int i = 0; i < 8; i++) begin
       expect_status(CMD_READ, addresses[i], 32'h0, BAD_ADDRESS, "read of an address without a register");
       expect_status(CMD_WRITE, addresses[i], 32'h0, BAD_ADDRESS, "write to an address without a register");
+    end
+  endtask
+
+  // Write frames longer than eight bytes, then a whole write of the same register
+  task automatic overlong_writes();
+    frame_t bytes;
+    int length;
+    int first;
+    int lengths [0:3];
+    logic [15:0] address;
+    lengths = '{9, 12, 16, 40};
+    section("over-long write frames: BAD_FRAME, register unchanged, next write whole");
+    for (int i = 0; i < 4; i++) begin
+      int first_trim;
+      address = i % 2 == 0 ? A_FLOOR : A_TRIM;
+      ring_write(address, 32'h0000_1234 + i);
+      first_trim = trim_count;
+
+      // Fill the tail with bytes unlike the data, so that a word taken from it would show
+      request_frame(CMD_WRITE, address, 32'hC3A5_0F96 + i, bytes, length);
+      for (int j = 8; j < lengths[i]; j++)
+        bytes[j] = bytes[j - 4] ^ 8'(j);
+      first = seen_count;
+      ring_send(bytes, lengths[i]);
+      expect_response(first, sent_cycle[lengths[i] - 1], BAD_FRAME,
+                      $sformatf("write frame of %0d bytes to %04h", lengths[i], address));
+      wait_cycles(20);
+      check(trim_count == first_trim, $sformatf("write frame of %0d bytes: no stim_trim_valid", lengths[i]));
+      expect_read(address, 32'h0000_1234 + i, $sformatf("write frame of %0d bytes: register unchanged", lengths[i]));
+      write_read(address, 32'h0000_5678 + i, 32'h0000_5678 + i,
+                 $sformatf("whole write after the frame of %0d bytes", lengths[i]));
     end
   endtask
 
@@ -2211,6 +2243,7 @@ module if_detector_tb;
     first_beat = beat_count;
     res_ready = 1'b1;
     expect_no_beats(first_beat, 2000, "result queue emptied by the core reset");
+    sweep_from_reset();
 
     for (int variant = 0; variant < 3; variant++) begin
       configure(1'b1);
@@ -2233,6 +2266,33 @@ module if_detector_tb;
       restart_sweep(variant == 0 ? "case 5 (a)" : variant == 1 ? "case 5 (b)" : "case 5 (c)", variant == 0);
     end
     stop_before_request();
+  endtask
+
+  // Starts a sweep with CTRL at its reset value apart from run, after a core reset that ended a hold run
+  task automatic sweep_from_reset();
+    logic [31:0] data;
+    int first_beat;
+    int rises;
+    int steps_before;
+    section("sweep from the reset value of CTRL: hold is 0, so one stepped point of one sweep");
+
+    // Open the settle threshold fully, because the NCO is halted and the phase of a may keep turning
+    ring_write(A_SETTLE, 32'h0001_FFFF);
+    first_beat = beat_count;
+    rises = req_rises;
+    steps_before = steps;
+    ring_write(A_CTRL, 32'h10 | RUN);
+    wait_beats(first_beat + 2, 20000, "point of the sweep from reset");
+    check(beat_log[first_beat][64] == 1'b0 && beat_log[first_beat + 1][64] == 1'b1,
+          "reset sweep: ratio 0, then ratio 1");
+    wait_idle(20000, data);
+    check(data == 32'h0000_0002, $sformatf("reset sweep: STATUS %08h, settled and idle", data));
+    check(req_rises == rises + 1 && steps == steps_before + 1,
+          $sformatf("reset sweep: %0d step requests and %0d steps, expected one each", req_rises - rises,
+                    steps - steps_before));
+    expect_read(A_CTRL, 32'h10, "reset sweep: run cleared at the end of the sweep");
+    expect_read(A_POSITION, 32'h0001_0000, "reset sweep: one sweep completed");
+    expect_no_beats(first_beat + 2, 2000, "reset sweep: one point only");
   endtask
 
   // Stops the sequencer while its step waits for an old acknowledge to fall

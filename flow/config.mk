@@ -50,9 +50,10 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-# Spread the logic over the middle band. At 0.60 the units packed into clusters, the east third of
-# the band stayed empty, and global routing overflowed by 374,000 over the band on met1 to met4.
-export PLACE_DENSITY = 0.40
+# Spread the logic over the whole middle band. At 0.60 the units packed into clusters and global
+# routing overflowed by 374,000 on met1 to met4; at 0.40 by 262,000, mostly vertical, over the west
+# two thirds of the band.
+export PLACE_DENSITY = 0.34
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/padding.tcl
@@ -60,8 +61,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/global_placed.tcl
 export POST_RESIZE_TCL = $(FLOW_TCL)/place_report.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 
-# The placer's congestion estimate sees a third of the tiles overflowed where global routing finds
-# almost none, and its inflation rounds took most of the placement time.
+# The placer's congestion-driven inflation took most of the placement time in the trial runs, so the
+# spread comes from the density alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree

@@ -3,7 +3,8 @@ First pass through the clock tree and global routing
 
 Runs r04 and r05 took the full design past placement for the first time: ``make global_route NUM_CORES=12``
 from a clean build folder, with scan chains stitched after global placement. Both stopped at global
-routing, which did not converge. Run r06 repeats placement at a lower density.
+routing, which did not converge. Run r06 repeated placement at a lower density and reached global routing
+with the clock tree closed at ss.
 
 Placement (r04, commit ce047dc)
 -------------------------------
@@ -116,6 +117,43 @@ Binned by 250 um, the overflow covered the middle band from the west edge to x =
 east of it. At a placement density of 0.60 the units had packed into clusters with the east third of the
 band empty, as the picture below shows. Run r06 places at 0.40 and gives global
 routing more of met1 and met2 (adjustments 0.40, 0.30, 0.15, 0.15).
+
+Lower density (r06, commit 9d84bde)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func
+     - r04 and r05 (0.60)
+     - r06 (0.40)
+   * - Worst setup slack after global placement, ss (ns)
+     - -0.76
+     - -1.67
+   * - Worst setup slack after repair and legalization, ss (ns)
+     - -0.45
+     - -0.51
+   * - Worst setup slack after the clock tree and repair, ss (ns)
+     - +0.12
+     - +0.11
+   * - Worst hold slack after the clock tree, ff (ns)
+     - +0.13
+     - +0.14
+   * - Worst hold slack in shift after the clock tree (ns)
+     - -0.43
+     - +0.14
+   * - Hold buffers
+     - 926 (0.92%)
+     - 1,562 (1.48%)
+
+The spread cost 0.9 ns before repair, mostly on FIR multiply-accumulate paths, and repair won it back. The
+clock tree repair did not reach its +0.3 ns target. The SRAM clock skew check still fails, now on eight
+SRAMs, worst +1.10 ns from a point buffer's write-data registers at ss, because placement still puts the
+wrapper's registers where their logic pulls them.
+
+.. image:: r06-clock-tree.png
+
+Cells of r06 after the clock tree, coloured by unit.
 
 Not run: detailed routing, fill, GDS, the sign-off run and the scan, four-state and margin checks on a
 final netlist.

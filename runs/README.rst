@@ -86,5 +86,16 @@ count needs detailed routing, which no run has reached yet.
      - 695,103
      - 73,817
      - first-full-pass.rst
+   * - r06
+     - 9d84bde
+     - clock tree, repair, global route
+     - +0.11
+     - 0
+     - +0.14
+     - 261,522 (probe)
+     - not routed
+     - 695,103
+     - 73,817
+     - first-full-pass.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -155,6 +155,20 @@ wrapper's registers where their logic pulls them.
 
 Cells of r06 after the clock tree, coloured by unit.
 
+Global routing of r06 still overflowed. The same probe of three congestion iterations gave::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            815302        422616           51.84%            13 /  2 / 31606
+   met2            818367        650404           79.48%             2 / 31 / 162038
+   met3            730224        320414           43.88%             9 /  1 / 15769
+   met4            476803        289160           60.65%             1 /  7 / 52109
+   Total          2840696       1682594           59.23%            25 / 41 / 261522
+
+Two thirds of the overflow is vertical, on met2 and met4, over the west two thirds of the band, where
+the front ends, FIRs and ratio unit talk to the SRAM rows above and below and no wire can cross an SRAM.
+Run r07 places at 0.34, which fills the band to its east end, and reserves 0.30, 0.20, 0.10 and 0.10 of
+met1 to met4 for the detailed router.
+
 Not run: detailed routing, fill, GDS, the sign-off run and the scan, four-state and margin checks on a
 final netlist.
 

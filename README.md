@@ -5,20 +5,21 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![Placed if_detector of run r04, cells coloured by unit](runs/r04-placement.png)
+![if_detector after the clock tree of run r06, cells coloured by unit](runs/r06-clock-tree.png)
 
 The design is **not signed off**. The RTL is frozen (commit ce047dc) and passes its bench. The flow reaches
-the clock tree, where setup at ss is +0.12 ns and hold at ff +0.13 ns (run r05). Global routing did not
-converge at a placement density of 0.60, and run r06 places at 0.40. Detailed routing, GDS, the sign-off run
+the clock tree, where setup at ss is +0.11 ns and hold at ff +0.14 ns in both modes (run r06). Global
+routing does not converge: it overflowed by 373,864 at a placement density of 0.60 (r05) and by 261,522 at
+0.40 (r06), mostly on the vertical layers. Run r07 places at 0.34. Detailed routing, GDS, the sign-off run
 and the kit-update ECO have not been run.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | After the clock tree: +0.12 ns setup, TNS 0 (placement parasitics) | run r05, commit 8863574 |
-| Ring clock 25 MHz, 1 ns uncertainty | After the clock tree: no ring path below 0 ns | run r05 |
-| Hold 50 ps uncertainty, at ff | After the clock tree: +0.13 ns in func | run r05 |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | After the clock tree: +0.11 ns setup, TNS 0 (placement parasitics) | run r06, commit 9d84bde |
+| Ring clock 25 MHz, 1 ns uncertainty | After the clock tree: no ring path below 0 ns | run r06 |
+| Hold 50 ps uncertainty, at ff | After the clock tree: +0.14 ns in func and shift | run r06 |
 | One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, commit a465331 |
 | Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions` |
 | About 38,000 cells (ceiling 76,000) | 73,817 after synthesis (speed-mapped, MACS = 1) | r04, commit ce047dc |
@@ -26,7 +27,7 @@ and the kit-update ECO have not been run.
 | Outline 1.4 : 1 at 45% starting utilization | 3,163 x 2,259 um die, 45.0%, frozen with the RTL | r04 floorplan |
 | Routed setup slack of +0.3 ns at ss, checked with met1 to met3 capacitance x 1.12 | not routed | |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not run | |
-| Hold buffers under 8% of cell area | 0.92% after the clock tree (926 buffers) | run r05, `scripts/hold_buffers.py` |
+| Hold buffers under 8% of cell area | 1.48% after the clock tree (1,562 buffers) | run r06, `scripts/hold_buffers.py` |
 | Coverage 90% of lines and branches | 98.4% lines, 96.3% branches | signoff coverage, commit a465331 |
 | Mutants 85% over all modules, 70% in control | 86.7% (26 of 30), 85% (17 of 20) | signoff mutants, commit a465331 |
 | Kit-update ECO | not started; `scripts/kit_update.py` writes the updated views | |
@@ -43,13 +44,18 @@ later RTL change needs a reason from a report, a review or a failing test. The c
 
 Every miss of a whole sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Global routing overflowed by 373,864 at a placement density of 0.60 (run r05). Run r06 places at 0.40.
+- Global routing overflowed by 373,864 at a placement density of 0.60 (r05) and 261,522 at 0.40 (r06),
+  two thirds of it vertical, over the west two thirds of the middle band. Run r07 places at 0.34 and
+  reserves less of each layer for the detailed router. If that is not enough, the next levers are the
+  floorplan (room for vertical wires beside the SRAM rows) and the met4 power straps.
 - No detailed routing, GDS, power or IR figures yet, so no whole sign-off run. `make signoff` exists but
   has not been run to its end.
-- SRAM clock skew: seven SRAMs are beyond 0.3 ns of their registers after the clock tree (worst -0.77 ns),
-  because placement left the capture registers of three point buffers far from their SRAMs.
-- The scan shift and four-state simulations have run on a netlist stitched at the floorplan, not on a
-  final netlist.
+- SRAM clock skew: eight SRAMs are beyond 0.3 ns of their registers after the clock tree (worst +1.10 ns,
+  r06), because placement does not keep each wrapper's registers at its SRAM's pins. A placement fence for
+  them made the global placer diverge in a trial.
+- The scan shift and four-state simulations passed on the netlist after the clock tree (r05), not yet on
+  a final netlist.
+- The setup repair after the clock tree stops at +0.11 ns, short of the +0.3 ns that the kit update needs.
 - Cell count: the specification estimated about 38,000 cells, and the full RTL synthesizes to 73,817. It
   passes signoff's size check.
 

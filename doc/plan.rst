@@ -484,6 +484,10 @@ failing test, and keeps this outline.
      - Ratio, settle detector, averaging, and at the east edge leveling, sequencer and stimulus port
        registers
 
+After global placement, each read-data capture register is moved in front of the SRAM pin that feeds it,
+in two staggered rows just outside the halo, since the placer pulls these registers towards their logic
+and the read path then crosses the band. Legalization settles them.
+
 Channels between SRAMs are at least 60 um wide. Each FIR's multiply-accumulate unit sits at the pin edge of
 its history SRAM. The NCO's sine and cosine and the coefficient word are registered at the source and again
 beside each consumer.

@@ -1,4 +1,5 @@
 # After global placement
 
+source $::env(FLOW_TCL)/sram_capture.tcl
 source $::env(FLOW_TCL)/scan_stitch.tcl
 source $::env(FLOW_TCL)/place_report.tcl

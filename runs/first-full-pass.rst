@@ -166,8 +166,15 @@ Global routing of r06 still overflowed. The same probe of three congestion itera
 
 Two thirds of the overflow is vertical, on met2 and met4, over the west two thirds of the band, where
 the front ends, FIRs and ratio unit talk to the SRAM rows above and below and no wire can cross an SRAM.
+The flow's own global routing of r06 ran its 30 congestion iterations in 77 minutes without clearing the
+overflow, then began to strip the clock nets' non-default rules and start again. It was stopped there.
+
 Run r07 places at 0.34, which fills the band to its east end, and reserves 0.30, 0.20, 0.10 and 0.10 of
-met1 to met4 for the detailed router.
+met1 to met4 for the detailed router. It also moves each SRAM's read-data capture registers to the pins
+that feed them after global placement (352 registers in r07). Further levers, not tried yet: the met4
+straps stand every 27.14 um, and each crossing with a met1 rail stacks vias through met2 and met3, so a
+wider strap pitch frees vertical tracks at the cost of some of the IR drop margin; and the floorplan can
+leave wider channels beside the SRAM rows for the vertical wires to the north and south memories.
 
 Not run: detailed routing, fill, GDS, the sign-off run and the scan, four-state and margin checks on a
 final netlist.

@@ -147,7 +147,11 @@ Lower density (r06, commit 9d84bde)
      - 1,562 (1.48%)
 
 The spread cost 0.9 ns before repair, mostly on FIR multiply-accumulate paths, and repair won it back. The
-clock tree repair did not reach its +0.3 ns target. The SRAM clock skew check still fails, now on eight
+clock tree repair did not reach its +0.3 ns target. Of 162 endpoints under the margin it left one, the FIR
+product of receiver a1::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |  0 |  88 |  104 |  1 |  27 |  +0.0% |  0.104 |  0.0 |  0.0 |  1 | u_front_end/u_fir_a1/low_product\[22\]$_DFF_P_/D The SRAM clock skew check still fails, now on eight
 SRAMs, worst +1.10 ns from a point buffer's write-data registers at ss, because placement still puts the
 wrapper's registers where their logic pulls them.
 

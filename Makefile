@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff step clean FORCE
 all: final
 
 # Run-time copies of the SRAM views
@@ -250,6 +250,10 @@ ci:
 	$(MAKE) assertions BUILD=$(CI_BUILD)
 	$(MAKE) global_place BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 	$(MAKE) early check BUILD=$(CI_BUILD) PLACED=$(abspath $(CI_BUILD))/global_placed.odb
+
+# Run named steps of the flow in a build folder, to restart inside a stage (STEPS="do-3_4_place_resized ...")
+step:
+	$(ORFS) $(STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR)

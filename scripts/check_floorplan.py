@@ -23,6 +23,10 @@ FROZEN_DIE = (3163.0, 2259.0)
 TOP_EDGE_TOLERANCE = 0.1
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"_sync/(u_release/)?first_stage")
 
+# A chain stitched in placement order steps about one flop pitch at a time (near 20 um here).
+# Ordering by one coordinate alone gives steps of hundreds of microns and floods the vertical tracks.
+MAX_SCAN_STEP = 50
+
 
 class Check:
     def __init__(self):
@@ -321,12 +325,19 @@ def check_scan(check, block, stitched):
     covered = 0
     for chain in range(8):
         stage, length, clocks, last = starts[chain], 0, set(), None
+        wire = 0
         while isinstance(stage, odb.dbInst) and length <= len(flops):
+            if last is not None:
+                (x0, y0), (x1, y1) = last.getLocation(), stage.getLocation()
+                wire += abs(x1 - x0) + abs(y1 - y0)
             last = stage
             clocks.add(clock_source(stage.findITerm("CLK")))
             stage = next_stage(stage.findITerm("Q").getNet())
             length += 1
         covered += length
+        step = wire / block.getDbUnitsPerMicron() / max(length - 1, 1)
+        check.result(step <= MAX_SCAN_STEP, f"chain {chain}: mean step {step:.0f} um between flops "
+                     f"(at most {MAX_SCAN_STEP} um)")
         wanted = "ring_clk" if chain == 7 else "core_clk"
         ends = isinstance(stage, odb.dbBTerm) and stage.getName() == f"scan_out[{chain}]"
         check.result(length > 0 and ends, f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}]")

@@ -71,7 +71,7 @@ proc scan_serpentine {flops upward} {
     lappend keyed [list $row $along $entry]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
@@ -207,8 +207,15 @@ foreach flops $chains {
   set clock [expr {$index == $ring_chain ? "ring_clk" : "core_clk"}]
   set source [scan_source_net $block "scan_in\[$index\]"]
   set position 0
+  set length 0
+  set previous ""
   foreach entry $flops {
-    set inst [lindex $entry 0]
+    lassign $entry inst x y
+    if {$previous ne ""} {
+      lassign $previous previous_x previous_y
+      set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    set previous [list $x $y]
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $source
@@ -217,7 +224,8 @@ foreach flops $chains {
     incr position
   }
   scan_connect_output $block "scan_out\[$index\]" $source
-  utl::report "Chain $index on $clock: $position flops"
+  set microns [expr {$length / double([$block getDbUnitsPerMicron])}]
+  utl::report [format "Chain %d on %s: %d flops, %.0f um flop to flop" $index $clock $position $microns]
   incr index
 }
 close $record

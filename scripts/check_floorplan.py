@@ -20,7 +20,7 @@ TARGET_UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.02
 DIE_ASPECT = 1.4
 FROZEN_DIE = (3163.0, 2259.0)
-TOP_EDGE_TOLERANCE = 0.1
+PIN_EDGE_TOLERANCE = 0.1
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"_sync/(u_release/)?first_stage")
 
 # A chain stitched in placement order steps about one flop pitch at a time (near 20 um here).
@@ -133,8 +133,14 @@ def check_macros(check, block, roles, numbers):
         box = inst.getBBox()
         boxes[role["role"]] = (role, box)
         top = microns(block, box.yMax())
-        offset = (top - numbers["top_offset"]) % numbers["row_grid"]
-        offset = min(offset, numbers["row_grid"] - offset)
+        grid_step = numbers["row_grid"]
+        cover = numbers["pin_cell_cover"]
+        if role["orient"] == "MX":
+            pin_edge, wanted = "top", top - cover
+        else:
+            pin_edge, wanted = "bottom", microns(block, box.yMin()) - (grid_step - cover)
+        offset = wanted % grid_step
+        offset = min(offset, grid_step - offset)
         faults = []
         if inst.getOrient() != role["orient"]:
             faults.append(f"orientation {inst.getOrient()}, wanted {role['orient']}")
@@ -142,8 +148,8 @@ def check_macros(check, block, roles, numbers):
             faults.append(f"status {inst.getPlacementStatus()}")
         if box.xMin() % grid or box.yMin() % grid:
             faults.append(f"off the {grid} nm grid")
-        if offset > TOP_EDGE_TOLERANCE:
-            faults.append(f"top edge {offset:.2f} um off the {numbers['row_grid']} um grid plus {numbers['top_offset']}")
+        if offset > PIN_EDGE_TOLERANCE:
+            faults.append(f"{pin_edge} pin edge {offset:.2f} um off its place on the {grid_step} um routing grid")
         if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
             faults.append("outside the core")
         check.result(not faults, f"{role['role']} {inst.getName()} {inst.getOrient()} at "

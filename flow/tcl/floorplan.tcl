@@ -52,20 +52,22 @@ if {$strip_width < 2.0 * $channel} {
   utl::error FLW 903 "The core is too narrow for the macro rows and a front-end strip"
 }
 
-# Put the north row's top edges just above a multiple of the grid, an edge strip below the core top
-set grid_steps [expr {floor(($core_uy - $edge_strip - $top_offset) / $row_grid)}]
-set north_top [expr {$grid_steps * $row_grid + $top_offset}]
-set north_bottom $north_top
+# Put the north row an edge strip below the core top, its pin edges (the bottom) on the routing grid
+set pin_edge_offset [expr {$row_grid - $pin_cell_cover}]
+set north_top $core_ly
+set north_bottom $core_uy
 foreach role $rows(north) {
-  set y_of($role) [expr {$north_top - $height($role)}]
+  set grid_steps [expr {floor(($core_uy - $edge_strip - $height($role) - $pin_edge_offset) / $row_grid)}]
+  set y_of($role) [expr {$grid_steps * $row_grid + $pin_edge_offset}]
+  set north_top [expr {max($north_top, $y_of($role) + $height($role))}]
   set north_bottom [expr {min($north_bottom, $y_of($role))}]
 }
 
-# Put the south row an edge strip above the core bottom, its top edges on the same grid
+# Put the south row an edge strip above the core bottom, its pin edges (the top) on the routing grid
 set south_top $core_ly
 foreach role $rows(south) {
-  set grid_steps [expr {ceil(($core_ly + $edge_strip + $height($role) - $top_offset) / $row_grid)}]
-  set top [expr {$grid_steps * $row_grid + $top_offset}]
+  set grid_steps [expr {ceil(($core_ly + $edge_strip + $height($role) - $pin_cell_cover) / $row_grid)}]
+  set top [expr {$grid_steps * $row_grid + $pin_cell_cover}]
   set y_of($role) [expr {$top - $height($role)}]
   set south_top [expr {max($south_top, $top)}]
 }
@@ -73,8 +75,8 @@ foreach role $rows(south) {
 # Centre the middle band between the rows, NCO table at the west and coefficients at the core centre
 set middle [expr {($north_bottom + $south_top) / 2.0}]
 foreach role $rows(middle) {
-  set grid_steps [expr {round(($middle + $height($role) / 2.0 - $top_offset) / $row_grid)}]
-  set y_of($role) [expr {$grid_steps * $row_grid + $top_offset - $height($role)}]
+  set grid_steps [expr {round(($middle - $height($role) / 2.0 - $pin_edge_offset) / $row_grid)}]
+  set y_of($role) [expr {$grid_steps * $row_grid + $pin_edge_offset}]
   if {$north_bottom - ($y_of($role) + $height($role)) < $channel || $y_of($role) - $south_top < $channel} {
     utl::error FLW 904 "The middle band leaves less than $channel um to the macro rows"
   }

@@ -19,5 +19,9 @@ set macro_roles {
 set edge_strip 70.0
 set channel 60.0
 set halo 10.0
+
+# Global routing cells are 6.9 um squares from the die origin. Each macro's pin edge is set so that the
+# macro covers 3.4 um of the cell row that holds its 1.06 um pins and 3.5 um stay open. Pins across a
+# cell boundary reach into a cell that the macro blocks, and global routing then overflows at them.
 set row_grid 6.9
-set top_offset 0.8
+set pin_cell_cover 3.4

@@ -42,7 +42,7 @@ endef
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
 .PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff step clean FORCE
-all: final
+all: final views
 
 # Run-time copies of the SRAM views
 # Give each input pin a gate area, so that the router protects it from antenna charge. Raise the 0.04 ns
@@ -189,6 +189,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	touch $@
 
 final: $(STAMPS)/final.done
+
+# Hand-off views: GDS, abstract LEF, netlists, SPEF and Liberty by corner, SDC by mode
+include flow/views.mk
 
 # Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD_DIR)/placed.odb

@@ -361,7 +361,9 @@ ends on the first stage of a synchronizer. Mode ``func`` holds ``scan_en`` and `
 
 The chains are stitched after global placement. The ``core_clk`` flops are cut by position into seven
 vertical strips of equal count, one for each chain. A chain climbs the west half of its strip and comes back
-down the east half, row band by row band, so that both its ends lie near the scan pins on the south edge.
+down the east half, in bands 40 um tall that it crosses in alternate directions, so that both its ends lie
+near the scan pins on the south edge. A step from one flop to the next is then about 20 um, and the floorplan
+check fails a chain whose mean step is over 50 um.
 Chain 7 takes the 174 ``ring_clk`` flops of the ring interface and the ring half of the bridge. Where a chain
 would end on a synchronizer's first stage, that flop changes places with the last flop before it that is not
 one. The stitcher writes the order of every chain to ``scan_chains.txt`` beside the final netlist, and the
@@ -487,6 +489,12 @@ failing test, and keeps this outline.
 After global placement, each read-data capture register is moved in front of the SRAM pin that feeds it,
 in two staggered rows just outside the halo, since the placer pulls these registers towards their logic
 and the read path then crosses the band. Legalization settles them.
+
+Each SRAM's data, address and clock pins lie along its pin edge and reach 1.06 um into the macro. Global
+routing works on cells of 6.9 um from the die origin, and a cell that a macro covers has no capacity. Each
+row is therefore placed so that its pin edge lies 3.4 um inside a cell, and the pins and 3.5 um of open
+tracks share that cell. With the south row's pins across a cell boundary, global routing kept 94
+overflows at them after 30 iterations (run r07).
 
 Channels between SRAMs are at least 60 um wide. Each FIR's multiply-accumulate unit sits at the pin edge of
 its history SRAM. The NCO's sine and cosine and the coefficient word are registered at the source and again

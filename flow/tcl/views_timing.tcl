@@ -1,0 +1,64 @@
+# Timing model of one corner
+
+set corner $::env(CORNER)
+set views $::env(VIEWS_DIR)
+
+# Read the corner's cells and the SRAMs, whose typical view serves every corner
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach sram [glob $::env(KIT_DIR)/*.lib] {
+  read_liberty $sram
+}
+
+# Read the routed block and the corner's parasitics
+read_db $::env(FINAL_ODB)
+read_spef $views/if_detector_$corner.spef
+
+# Stop on a driven net that the SPEF leaves out. Drivers without a net or a load have no parasitics.
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set report [utl::redirectStringEnd]
+set unannotated 0
+set missing 0
+foreach line [split $report "\n"] {
+  if {![string match " *" $line]} continue
+  incr unannotated
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "No parasitics: [$net getName]"
+    incr missing
+  }
+}
+utl::report "$unannotated drivers have no parasitics, $missing of them with a load"
+if {$missing} {
+  utl::error FLW 971 "The $corner parasitics leave out $missing driven nets"
+}
+
+# Read the func constraints with propagated clocks, without their driving cells, and stop on any warning.
+# The model would count a clock port's driving cell into every arc, and the top's own drivers stand in for
+# the others. OpenSTA cannot remove one once it is set, so the command does nothing while the file is read.
+set ::clock_tree_built 1
+rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_kept
+proc ::sta::set_drive_cell_cmd {args} {}
+utl::redirectStringBegin
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set messages [utl::redirectStringEnd]
+rename ::sta::set_drive_cell_cmd {}
+rename ::sta::set_drive_cell_kept ::sta::set_drive_cell_cmd
+puts $messages
+if {[regexp {WARNING|ERROR} $messages]} {
+  utl::error FLW 972 "The func constraints gave warnings"
+}
+
+# Report the session's timing
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the model
+write_timing_model -library_name if_detector_$corner -cell_name if_detector $views/if_detector_$corner.lib

@@ -83,3 +83,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Finishing
 export USE_FILL = 1
+
+# Merge the SRAMs' layouts from the kit, where they lie
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_1K).gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_2K).gds

@@ -19,6 +19,8 @@ add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAM grid: the met5 straps onto each macro's met4 supply pins
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -grid_over_boundary \
+# The halo keeps the cell grid's met4 straps 2 um short of each macro, since a strap that ran up to
+# a pin edge left a met4 pin (a tied address of port 1) 0.2 um from VSS, which no route could reach.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -grid_over_boundary -halo {2 2 2 2} \
   -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 add_pdn_connect -grid sram_grid -layers {met4 met5}

@@ -155,11 +155,20 @@ proc scan_connect_output {block name source} {
     }
   }
   if {$input eq ""} {
+    # Give the port a buffer of its own 20 um inside the south edge, as the flow gives every other output
     if {$net ne "NULL"} {
       $bterm disconnect
     }
     set tie_net $net
-    $bterm connect $source
+    set port_name [string map {[ _ ] {}} $name]
+    set port_net [odb::dbNet_create $block "${port_name}_port"]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "${port_name}_buffer"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 20000}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $port_net
   } else {
     set tie_net [$input getNet]
     $input disconnect

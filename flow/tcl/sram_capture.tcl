@@ -1,4 +1,4 @@
-# SRAM capture registers at the pins
+# SRAM registers at the pins
 
 # Move each read-data capture register in front of the SRAM pin that feeds it, in two staggered rows
 # outside the halo, since global placement pulls them towards their logic and the read path then
@@ -43,3 +43,73 @@ foreach macro [$block getInsts] {
   }
 }
 utl::report "Moved $moved SRAM capture registers to their pins"
+
+# Find the register behind a net, through buffers, when the net serves nothing else
+proc sram_launch_register {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?e?df} $master]} {
+      return $inst
+    }
+    if {![regexp {__buf_} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Move each register that drives only an SRAM input pin in front of that pin, beyond the capture rows,
+# since a long wire into the macro's small gate area breaks the antenna rule and delays the pin
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set mirrored [expr {[$macro getOrient] eq "MX"}]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(din|addr|csb|web)([01])} [[$iterm getMTerm] getName] -> kind port]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set inst [sram_launch_register $net]
+    if {$inst eq ""} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set below [expr {($port eq "0") != $mirrored}]
+    set offset [expr {$halo + 2 * $row_height + ($moved % 2) * $row_height}]
+    set x [$pin_box xMin]
+    if {[$pin_box xMax] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $halo - 10 * $dbu}]
+      set y [$pin_box yMin]
+    } elseif {[$pin_box xMin] >= [$box xMax]} {
+      set x [expr {[$box xMax] + $halo}]
+      set y [$pin_box yMin]
+    } elseif {$below} {
+      set y [expr {[$box yMin] - $offset - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $offset}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::report "Moved $moved SRAM launch registers to their pins"

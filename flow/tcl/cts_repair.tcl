@@ -27,7 +27,12 @@ proc capture_clock_net {inst} {
   return "NULL"
 }
 
-# Hang each SRAM's clock pins on the leaf net of its capture registers
+# Clock each SRAM pin from a buffer of its own beside the pin, fed from the net above its capture
+# registers' leaf buffer, so that it arrives with them. Hung on the leaf net itself, the pin and
+# its wire left that leaf's registers with 0.3 to 0.5 ns of clock slew at tt.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_inset [expr {int(14.0 * $dbu)}]
+set clock_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin
   set inst [$block findInst $name]
@@ -35,8 +40,35 @@ foreach entry $::sram_clock_pins {
   if {$leaf eq "NULL"} {
     utl::error FLW 930 "No capture register found for $name"
   }
-  [$inst findITerm $pin] connect $leaf
-  utl::report "$name/$pin on leaf [$leaf getName]"
+  set parent $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set base [string map {/ _ [ _ ] _} $name]_$pin
+  set buffer [odb::dbInst_create $block $clock_buffer_master ${base}_clock]
+  set net [odb::dbNet_create $block ${base}_clock]
+  $net setSigType CLOCK
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set box [$inst getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  if {$x <= [$box xMin]} {
+    set x [expr {[$box xMin] - $sram_buffer_inset}]
+  } elseif {$x >= [$box xMax] - $dbu} {
+    set x [expr {[$box xMax] + $sram_buffer_inset}]
+  } elseif {$y <= [$box yMin] + $dbu} {
+    set y [expr {[$box yMin] - $sram_buffer_inset}]
+  } else {
+    set y [expr {[$box yMax] + $sram_buffer_inset}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  [$inst findITerm $pin] connect $net
+  utl::report "$name/$pin on [$buffer getName], fed from [$parent getName]"
 }
 
 # Drive each clock port's net from a root buffer beside its pin, since the port cannot drive the
@@ -62,6 +94,12 @@ foreach port {core_clk ring_clk} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] -location [list $x $y] \
     -buffer_name ${port}_root -net_name ${port}_root
 }
+
+# Break long clock wires, such as the leaves of the ring port registers along the north edge, whose
+# registers saw up to 0.37 ns of clock slew at tt against the 0.15 ns that sign-off allows
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 200
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

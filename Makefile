@@ -175,13 +175,20 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
 # Metal fill, final database, netlist and GDS
+# The platform's layer map has no entry for fill, so the GDS writer put metal fill on layers of its
+# own numbering. A run-time copy of the map adds each metal's fill layer.
+PLATFORM_LYT = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';\#
+
 $(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
-	$(call hash_inputs,$(STAMPS)/grt.sum,$(call config_sections,Finishing))
+	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT),echo "$(LYT_EDIT)"; $(call config_sections,Finishing))
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	@echo "Finishing in $(BUILD_DIR)"
+	sed "$(LYT_EDIT)" $(PLATFORM_LYT) > $(KIT_DIR)/sky130hd.lyt
+	grep -q "met5.FILL : 59/28" $(KIT_DIR)/sky130hd.lyt
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) finish KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v

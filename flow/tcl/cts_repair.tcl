@@ -95,11 +95,6 @@ foreach port {core_clk ring_clk} {
     -buffer_name ${port}_root -net_name ${port}_root
 }
 
-# Break long clock wires, such as the leaves of the ring port registers along the north edge, whose
-# registers saw up to 0.37 ns of clock slew at tt against the 0.15 ns that sign-off allows
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 200
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

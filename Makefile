@@ -244,8 +244,13 @@ own_four_state:
 own_hold_buffers:
 	$(PYTHON) scripts/hold_buffers.py --odb $(FINAL_ODB) --logs $(LOGS) --limit-pct 8
 
+# Time the SRAM clock skew with the parasitics that sign-off extracted from the final layout
 own_sram_clock_skew:
-	$(PYTHON) scripts/sram_clock_skew.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --report $(CHECKS_DIR)/sram_clock_skew.txt
+	mkdir -p $(CHECKS_DIR)/parasitics
+	ln -sfn $(BUILD_DIR)/signoff/parasitics/ss_100C_1v60.spef $(CHECKS_DIR)/parasitics/slow.spef
+	ln -sfn $(BUILD_DIR)/signoff/parasitics/ff_n40C_1v95.spef $(CHECKS_DIR)/parasitics/fast.spef
+	$(PYTHON) scripts/sram_clock_skew.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --spef-dir $(CHECKS_DIR)/parasitics \
+	  --report $(CHECKS_DIR)/sram_clock_skew.txt
 
 own_margin:
 	$(PYTHON) scripts/cap_margin.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --build $(CHECKS_DIR)/margin --threads $(NUM_CORES)

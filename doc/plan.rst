@@ -376,7 +376,8 @@ Clock tree
 inside its pin, so that the port sees one short load. The tree builder balances levels across the nine
 clock gates, whose branches would otherwise arrive early. The SRAMs stay off the net while the tree is
 built, because the builder would give them a tree of their own and delay the register tree to match it.
-Each SRAM's two clock pins then join the leaf net that clocks its capture registers. Each SRAM's clock must
+Each SRAM clock pin then gets a clock buffer of its own beside the pin, fed from the net above the leaf
+buffer of its capture registers, so that it arrives with them without loading their leaf. Each SRAM's clock must
 reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
 path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks
 this on the clock tree and the final database. After the tree is built, the constraints are read again
@@ -488,7 +489,9 @@ failing test, and keeps this outline.
 
 After global placement, each read-data capture register is moved in front of the SRAM pin that feeds it,
 in two staggered rows just outside the halo, since the placer pulls these registers towards their logic
-and the read path then crosses the band. Legalization settles them.
+and the read path then crosses the band. Each register that drives nothing but an SRAM input is moved in
+front of that pin too, a row further out, because a long wire into the macro's small gate area breaks the
+antenna rule. Legalization settles them.
 
 Each SRAM's data, address and clock pins lie along its pin edge and reach 1.06 um into the macro. Global
 routing works on cells of 6.9 um from the die origin, and a cell that a macro covers has no capacity. Each
@@ -504,6 +507,7 @@ Power
 -----
 
 Rails are on met1. Straps run upright on met4 over standard cells only, and across on met5 over everything. A
-macro grid joins met5 to each SRAM's met4 rings. The block is fed at the west and east ends of its met5
+macro grid joins met5 to each SRAM's met4 rings. The cell grid stops 2 um short of every macro, so that no
+met4 strap passes within spacing of an SRAM pin on the macro's edge. The block is fed at the west and east ends of its met5
 straps, which are its supply pins. Static drop is held to 3% per rail with every SRAM taken at 5 mW. At about
 100 mW in total the estimate is under 1.5%.

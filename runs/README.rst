@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design. Slack is the worst setup slack at ss 1.60 V 100 C in
 mode ``func`` with placement parasitics at the last stage reached, and hold the worst hold slack at ff, with
 ideal clocks before the clock tree and propagated after it. Overflow is global routing's total, and the DRC
-count needs detailed routing, which no run has reached yet.
+count is sign-off's, from the kit's deck on the GDS. From r08 on, slack and hold are sign-off's, with
+parasitics extracted from the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -97,5 +98,27 @@ count needs detailed routing, which no run has reached yet.
      - 695,103
      - 73,817
      - first-full-pass.rst
+   * - r07
+     - 6d5c6df
+     - clock tree, repair, global route (94 overflows left)
+     - +0.29
+     - 0
+     - +0.15
+     - 94
+     - not routed
+     - 695,103
+     - 73,817
+     - scan-order-and-pin-edges.rst
+   * - r08
+     - e8aac14 to 723957a
+     - GDS, sign-off (FAIL)
+     - +0.276
+     - 0
+     - +0.114
+     - 0
+     - 1 (m4.2), fill layers
+     - 695,103
+     - 73,817
+     - first-gds.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -16,6 +16,7 @@ RULES = "{pdk}/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre"
 def run_case(name, rules, args):
     log_path = os.path.join(args.build, f"{name}.log")
     environment = dict(os.environ, RULES=rules, FINAL_ODB=os.path.abspath(args.odb),
+                       SPEF=os.path.abspath(os.path.join(args.build, f"{name}.spef")),
                        KIT_DIR=os.path.abspath(args.kit), PROJECT_ROOT=os.getcwd())
     print(f"Extracting and timing with the {name} rules, log {log_path}", flush=True)
     with open(log_path, "w") as log:
@@ -24,6 +25,10 @@ def run_case(name, rules, args):
     text = open(log_path).read()
     slack = re.search(r"^worst setup slack (-?[\d.]+)", text, re.M)
     total = re.search(r"^total negative slack (-?[\d.]+)", text, re.M)
+    unannotated = re.search(r"^unannotated loaded drivers (\d+)", text, re.M)
+    if unannotated is None or int(unannotated.group(1)) > 0:
+        print("\n".join(re.findall(r"^unannotated driver .*$", text, re.M)[:20]))
+        sys.exit(f"FAIL  the {name} case timed loaded nets without extracted parasitics")
     if result.returncode != 0 or slack is None or total is None:
         print(text[-2000:])
         sys.exit(f"FAIL  the {name} case did not report slack (exit {result.returncode})")

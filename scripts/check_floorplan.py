@@ -242,7 +242,7 @@ def check_pins(check, block):
 
 def is_buffer(inst):
     name = inst.getMaster().getName()
-    return re.match(r"sky130_fd_sc_hd__(clk)?buf_|sky130_fd_sc_hd__dlygate|sky130_fd_sc_hd__dlymetal", name) is not None
+    return re.match(r"sky130_fd_sc_hd__((clk)?buf|bufbuf)_|sky130_fd_sc_hd__dlygate|sky130_fd_sc_hd__dlymetal", name) is not None
 
 
 def loads_through_buffers(net, depth=0):

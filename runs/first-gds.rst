@@ -135,7 +135,9 @@ database it gives::
    slack lost to the raised capacitance 0.330 ns
    MARGIN FAIL
 
-The kit's figure agrees with sign-off's +0.276 ns. The 0.33 ns lost to the raised capacitance matches the
+With ``read_spef`` taken out of a copy of the script, the new guard stops it (``unannotated loaded
+drivers 85034``, ``FAIL  the kit case timed loaded nets without extracted parasitics``). The kit's
+figure agrees with sign-off's +0.276 ns. The 0.33 ns lost to the raised capacitance matches the
 design review's estimate of 3 to 6% of a full stage.
 
 Fixes for the next run

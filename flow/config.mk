@@ -60,9 +60,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/global_placed.tcl
 export POST_RESIZE_TCL = $(FLOW_TCL)/place_report.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 
-# Repair slew to half the limit. The antenna diodes added after the last repair load long nets, and
+# Repair slew to 70% of the limit. The antenna diodes added after the last repair load long nets, and
 # in r08 they took 675 diode pins and 213 cell pins to 0.78 to 1.03 ns at ss, over the 0.75 ns limit.
-export SLEW_MARGIN = 50
+# repair_design crashed with a margin of 50 on r09's placement (signal 11), and ran with 30.
+export SLEW_MARGIN = 30
 
 # The placer's congestion-driven inflation took most of the placement time in the trial runs, so the
 # spread comes from the density alone.

@@ -57,7 +57,7 @@ export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/global_placed.tcl
-export POST_RESIZE_TCL = $(FLOW_TCL)/place_report.tcl
+export POST_RESIZE_TCL = $(FLOW_TCL)/resized.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/placed.tcl
 
 # Repair slew to 70% of the limit. The antenna diodes added after the last repair load long nets, and

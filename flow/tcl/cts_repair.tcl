@@ -46,8 +46,9 @@ foreach entry $::sram_clock_pins {
       set parent [[[$iterm getInst] findITerm A] getNet]
     }
   }
+  # The buffer's name differs from its net's, or the written Verilog declares one name twice
   set base [string map {/ _ [ _ ] _} $name]_$pin
-  set buffer [odb::dbInst_create $block $clock_buffer_master ${base}_clock]
+  set buffer [odb::dbInst_create $block $clock_buffer_master ${base}_clkbuf]
   set net [odb::dbNet_create $block ${base}_clock]
   $net setSigType CLOCK
   set pin_box [[$inst findITerm $pin] getBBox]
@@ -69,6 +70,76 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm X] connect $net
   [$inst findITerm $pin] connect $net
   utl::report "$name/$pin on [$buffer getName], fed from [$parent getName]"
+}
+
+# Put a repeater halfway along each clock wire that runs over 300 um from its driver to a register's
+# or a clock gate's clock pin. In r09 such wires, from leaf buffers to ring port registers at the north
+# edge and from trunk buffers to clock gates, left 27 clock pins over the 150 ps slew limit at tt
+# (worst 360 ps). Buffer inputs are left alone: the trunk's spans are the tree's own.
+set far_sink [expr {300.0 * $dbu}]
+set near_sinks [expr {150.0 * $dbu}]
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  # Far sinks within 150 um of a group's first sink share its repeater
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$load getMaster] isBlock]} {
+      continue
+    }
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_sink} {
+      continue
+    }
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] first_x first_y names xs ys
+      if {abs($x - $first_x) + abs($y - $first_y) <= $near_sinks} {
+        lset groups $i [list $first_x $first_y [linsert $names end [$load getName]] [expr {$xs + $x}] [expr {$ys + $y}]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list [$load getName]] $x $y]
+    }
+  }
+  foreach group $groups {
+    lassign $group first_x first_y names xs ys
+    set count [llength $names]
+    lappend far_groups [list $names [expr {($xs / $count + $driver_x) / 2.0 / $dbu}] \
+      [expr {($ys / $count + $driver_y) / 2.0 / $dbu}]]
+  }
+}
+foreach group $far_groups {
+  lassign $group names x y
+  set base [string map {/ _ [ _ ] _ $ _ \\ {}} [lindex $names 0]]
+  set pins [lmap name $names { get_pins $name/CLK }]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name ${base}_clkrep -net_name ${base}_clkrepnet
+  utl::report "[llength $names] clock pins on a repeater at [format {%.0f %.0f} $x $y], first [lindex $names 0]"
+}
+foreach net [$block getNets] {
+  if {[string match *_clkrepnet* [$net getName]]} {
+    $net setSigType CLOCK
+  }
 }
 
 # Drive each clock port's net from a root buffer beside its pin, since the port cannot drive the

@@ -120,5 +120,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - first-gds.rst
+   * - r09
+     - 45f1938, 940ff34 from repair on
+     - GDS, sign-off (FAIL, 8 checks stopped on the netlist)
+     - +0.295
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 695,103
+     - 73,817
+     - r09-long-wires.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -76,6 +76,7 @@ foreach entry $::sram_clock_pins {
 # or a clock gate's clock pin. In r09 such wires, from leaf buffers to ring port registers at the north
 # edge and from trunk buffers to clock gates, left 27 clock pins over the 150 ps slew limit at tt
 # (worst 360 ps). Buffer inputs are left alone: the trunk's spans are the tree's own.
+estimate_parasitics -placement
 set far_sink [expr {300.0 * $dbu}]
 set near_sinks [expr {150.0 * $dbu}]
 set far_groups {}

@@ -82,6 +82,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/global_route_setup.tcl
+
+# Give the router more rounds to clear overflow. In r10 it fell from 1,956 to 80 gcells over the stock 30
+# rounds, at the mouths of the channels between SRAMs, and stopped there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -27,11 +27,12 @@ proc capture_clock_net {inst} {
   return "NULL"
 }
 
-# Clock each SRAM pin from a buffer of its own beside the pin, fed from the net above its capture
-# registers' leaf buffer, so that it arrives with them. Hung on the leaf net itself, the pin and
-# its wire left that leaf's registers with 0.3 to 0.5 ns of clock slew at tt.
+# Clock each SRAM pin from a buffer of its own beside its capture registers' leaf buffer, fed from
+# the net above that buffer, so that it arrives with them. Hung on the leaf net itself, the pin and
+# its wire left that leaf's registers with 0.3 to 0.5 ns of clock slew at tt. In r09 the buffer stood
+# at the pin, so the net above carried the long wire to it (0.41 pF, 0.62 ns of slew at ss), and the
+# SRAM clocks came up to 0.54 ns after their registers. The buffer now drives that wire.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer_inset [expr {int(14.0 * $dbu)}]
 set clock_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin
@@ -40,30 +41,23 @@ foreach entry $::sram_clock_pins {
   if {$leaf eq "NULL"} {
     utl::error FLW 930 "No capture register found for $name"
   }
-  set parent $leaf
+  set parent ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
+      set leaf_buffer [$iterm getInst]
+      set parent [[$leaf_buffer findITerm A] getNet]
     }
   }
+  if {$parent eq ""} {
+    utl::error FLW 931 "No leaf buffer drives the capture registers of $name"
+  }
+
   # The buffer's name differs from its net's, or the written Verilog declares one name twice
   set base [string map {/ _ [ _ ] _} $name]_$pin
   set buffer [odb::dbInst_create $block $clock_buffer_master ${base}_clkbuf]
   set net [odb::dbNet_create $block ${base}_clock]
   $net setSigType CLOCK
-  set pin_box [[$inst findITerm $pin] getBBox]
-  set box [$inst getBBox]
-  set x [$pin_box xMin]
-  set y [$pin_box yMin]
-  if {$x <= [$box xMin]} {
-    set x [expr {[$box xMin] - $sram_buffer_inset}]
-  } elseif {$x >= [$box xMax] - $dbu} {
-    set x [expr {[$box xMax] + $sram_buffer_inset}]
-  } elseif {$y <= [$box yMin] + $dbu} {
-    set y [expr {[$box yMin] - $sram_buffer_inset}]
-  } else {
-    set y [expr {[$box yMax] + $sram_buffer_inset}]
-  }
+  lassign [$leaf_buffer getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent

@@ -4,8 +4,8 @@
 # limit at ss. The diodes sat on wires of 0.5 to 1.6 mm into small gates. Into an SRAM input (gate
 # area 0.06 um2 in the run-time LEF) a millimetre of met4 breaks the side-area rule whatever the
 # diodes, since the rule's ratio stops growing at 11,600: the antenna check kept two such nets.
-# 1. Each SRAM input whose driver stands over 50 um from the pin gets a buffer of its own beside
-#    the pin, so that the long wire ends on a standard cell's gate.
+# 1. Each SRAM input on a top or bottom edge whose driver stands over 50 um from the pin gets a
+#    buffer of its own beside the pin, so that the long wire ends on a standard cell's gate.
 # 2. Every other signal wire is cut to at most 400 um by a second repair_design.
 
 set block [ord::get_db_block]
@@ -44,13 +44,15 @@ foreach macro [$block getInsts] {
     if {$distance <= $far} {
       continue
     }
+    # Leave out pins on the side edges, which face the 60 um channels between SRAMs. In r10 the
+    # channels had no room, so legalization took those buffers up to 380 um from their pins, and
+    # their wires overflowed global routing at the channels' mouths.
+    if {[$pin_box xMax] <= [$box xMin] + $dbu || [$pin_box xMin] >= [$box xMax] - $dbu} {
+      continue
+    }
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
-    if {[$pin_box xMax] <= [$box xMin] + $dbu} {
-      set x [expr {[$box xMin] - $inset}]
-    } elseif {[$pin_box xMin] >= [$box xMax] - $dbu} {
-      set x [expr {[$box xMax] + $inset}]
-    } elseif {[$pin_box yMax] <= [$box yMin] + $dbu} {
+    if {[$pin_box yMax] <= [$box yMin] + $dbu} {
       set y [expr {[$box yMin] - $inset}]
     } else {
       set y [expr {[$box yMax] + $inset}]

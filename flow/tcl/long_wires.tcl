@@ -44,15 +44,15 @@ foreach macro [$block getInsts] {
     if {$distance <= $far} {
       continue
     }
-    # Leave out pins on the side edges, which face the 60 um channels between SRAMs. In r10 the
-    # channels had no room, so legalization took those buffers up to 380 um from their pins, and
-    # their wires overflowed global routing at the channels' mouths.
-    if {[$pin_box xMax] <= [$box xMin] + $dbu || [$pin_box xMin] >= [$box xMax] - $dbu} {
+    # Leave out pins on the side edges, which face the 60 um channels between SRAMs. In r10 such
+    # buffers went above or below the macro, up to 380 um from their pins, and their wires overflowed
+    # global routing at the channels' mouths.
+    if {[$pin_box xMin] <= [$box xMin] + $dbu || [$pin_box xMax] >= [$box xMax] - $dbu} {
       continue
     }
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
-    if {[$pin_box yMax] <= [$box yMin] + $dbu} {
+    if {[$pin_box yMin] <= [$box yMin] + $dbu} {
       set y [expr {[$box yMin] - $inset}]
     } else {
       set y [expr {[$box yMax] + $inset}]

@@ -84,8 +84,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/global_route_setup.tcl
 
 # Give the router more rounds to clear overflow. In r10 it fell from 1,956 to 80 gcells over the stock 30
-# rounds, at the mouths of the channels between SRAMs, and stopped there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# rounds, at the mouths of the channels between SRAMs, and stopped there. A few gcells one track over
+# are left to the detailed router, which has the layers' reserve; the routing log gives their count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -131,5 +131,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r09-long-wires.rst
+   * - r10
+     - 950608f, placement of r09
+     - GDS, sign-off (FAIL: setup, slew, clock slew)
+     - -0.244
+     - -1.31
+     - +0.094
+     - 0 (after 100 rounds)
+     - 0
+     - 695,103
+     - 73,817
+     - r10-pin-buffers.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -199,6 +199,7 @@ final: $(STAMPS)/final.done
 
 # Hand-off views: GDS, abstract LEF, netlists, SPEF and Liberty by corner, SDC by mode
 include flow/views.mk
+include flow/eco.mk
 
 # Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD_DIR)/placed.odb

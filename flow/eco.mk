@@ -1,0 +1,60 @@
+# Kit update ECO
+
+# The main Makefile includes this file after its own settings, whose BUILD_DIR, KIT_DIR, STAMPS,
+# SDC, FLOW_SDC, PYTHON and hash_inputs it uses.
+ECO_BUILD ?= build/if_detector_eco
+ECO_DIR := $(abspath $(ECO_BUILD))
+ECO_KIT := $(ECO_DIR)/kit_update
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_RESULTS := $(ECO_DIR)/results/sky130hd/if_detector/base
+
+# Repair margins on extracted parasitics, and the limit on changed and added instances. An ECO
+# round's slack came within 50 ps of sign-off's ('signoff help closing', ECOs). The flow repairs
+# slew to half the limit, for diodes added later; the ECO adds few, and at half the limit it
+# resized 15% of r08's instances.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 10
+ECO_LIMIT_PCT ?= 8
+
+# Frozen nets to rewire as well, where the detailed router stopped on one of their pins (DRT-1231)
+ECO_REROUTE_NETS ?=
+
+# Run ORFS in the ECO's build folder, with the updated Liberty, LEFs, rules and layer RC in place of
+# the installed ones. The SRAM views and the layer map with fill layers stay those of the frozen build.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  BUILD=$(ECO_DIR) CELL_LIB_DIR=$(ECO_KIT)/kit KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt \
+  TECH_LEF=$(ECO_KIT)/platform/sky130_fd_sc_hd.tlef SC_LEF=$(ECO_KIT)/platform/sky130_fd_sc_hd_merged.lef \
+  RCX_RULES=$(ECO_KIT)/platform/rcx_patterns.rules LAYER_PARASITICS_FILE=$(ECO_KIT)/platform/setRC.tcl
+
+ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl global_route_setup.tcl padding.tcl) \
+  $(addprefix scripts/,kit_update.py check_kit_update.py scale_rc_rules.py) $(FLOW_SDC)
+
+.PHONY: eco
+
+$(ECO_STAMPS)/eco.sum: $(STAMPS)/final.sum FORCE
+	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS)';)
+
+# Write the updated views, extract the frozen wiring with them, run the ECO, then the flow's own
+# report and GDS steps on the database that the ECO leaves
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
+	@echo "Writing the kit update into $(ECO_KIT)"
+	rm -rf $(ECO_KIT)
+	$(PYTHON) scripts/kit_update.py --out $(ECO_KIT)
+	$(PYTHON) scripts/check_kit_update.py --out $(ECO_KIT)
+	@echo "Running the ECO on $(BUILD_DIR)/final.odb in $(ECO_DIR)"
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(SDC) ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
+	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	@echo "Writing the final database, netlist and GDS of the ECO"
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	touch $@
+
+eco: $(ECO_STAMPS)/eco.done

@@ -1,0 +1,394 @@
+# Kit update ECO
+
+source $::env(FLOW_TCL)/eco_cells.tcl
+set kit $::env(ECO_KIT)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set routed [expr {![info exists ::env(ECO_UNROUTED)] || !$::env(ECO_UNROUTED)}]
+set started [clock seconds]
+
+proc step {text} {
+  puts [format "ECO %5.1f min  %s" [expr {([clock seconds] - $::started) / 60.0}] $text]
+}
+
+# Fill and taps are not counted or compared, since fill is removed and placed again
+proc counted {inst} {
+  expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}
+}
+
+proc net_terms {} {
+  set terms [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend members {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set terms [$net getName] [lsort $members]
+  }
+  return $terms
+}
+
+proc electrical {} {
+  puts "max slew violations [sta::max_slew_violation_count], max capacitance [sta::max_capacitance_violation_count]"
+}
+
+proc worst_slacks {label} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        utl::error FLW 950 "No $delay path at corner $corner"
+      }
+      lappend slacks [sta::time_sta_ui [$path slack]]
+    }
+  }
+  puts [format "%-34s %10.3f %10.3f %10.3f %10.3f  (setup slow, hold slow, setup fast, hold fast)" $label {*}$slacks]
+  return $slacks
+}
+
+# Count what differs from the frozen design. A withdrawn instance counts as replaced whatever size
+# it ends at, and the and-or cell that a split adds counts with its replacement. The limit covers
+# the rest: instances that repair resized, added or removed, over the frozen design's instances
+# other than fill and taps.
+proc count_changes {} {
+  set counts [dict create replaced 0 split 0 resized 0 added 0 removed 0]
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![counted $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    if {[dict exists $::start $name]} {
+      set master [lindex [dict get $::start $name] 0]
+      if {[dict exists $::replacement $master]} {
+        dict incr counts replaced
+      } elseif {$master ne [[$inst getMaster] getName]} {
+        dict incr counts resized
+      }
+    } elseif {[dict exists $::split_parts $name]} {
+      dict incr counts split
+    } else {
+      dict incr counts added
+    }
+  }
+  dict for {name place} $::start {
+    if {![dict exists $present $name]} {
+      dict incr counts removed
+    }
+  }
+  set changed [expr {[dict get $counts resized] + [dict get $counts added] + [dict get $counts removed]}]
+  dict set counts percent [expr {100.0 * $changed / [dict size $::start]}]
+  return $counts
+}
+
+proc check_limit {counts} {
+  dict with counts {
+    puts [format "replaced %d (and-or cells of splits %d), resized %d, added %d, removed %d: %.2f%% of %d instances" \
+      $replaced $split $resized $added $removed $percent [dict size $::start]]
+  }
+  if {[dict get $counts percent] >= $::env(ECO_LIMIT_PCT)} {
+    utl::error FLW 951 [format "The ECO changes or adds %.2f%% of the instances, the limit is %s%%" \
+      [dict get $counts percent] $::env(ECO_LIMIT_PCT)]
+  }
+}
+
+# Read the updated Liberty at both corners
+step "reading the updated Liberty"
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
+# Stop if a withdrawn cell could still be chosen
+set withdrawn [split [string trim [read_text $kit/withdrawn.txt]] \n]
+foreach cell $withdrawn {
+  if {[llength [get_lib_cells -quiet $cell]]} {
+    utl::error FLW 952 "$cell is withdrawn but is in the Liberty that was read"
+  }
+}
+
+# Read the frozen design with its constraints and the updated layer RC
+step "reading $::env(ECO_START)"
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+if {$routed && ![design_is_routed]} {
+  utl::error FLW 953 "$::env(ECO_START) is not routed; set ECO_UNROUTED=1 for a trial on a placed database"
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $kit/platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Record the frozen design's cells, places and connections
+set start [dict create]
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[counted $inst]} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+set start_terms [net_terms]
+step "[dict size $start] instances, [dict size $macros] macros, [dict size $start_terms] signal nets"
+
+# Count the frozen wiring's antenna violations, which repair after rerouting need not go below
+if {$routed} {
+  set frozen_antennas [check_antennas]
+}
+
+# Take out fill cells and metal fill
+remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+# Route globally afresh, and let global routing follow the edits, since the frozen guides miss
+# pins on some nets. The detailed router later rewires only the nets whose wires are taken off.
+if {$routed} {
+  step "routing globally"
+  source $::env(FASTROUTE_TCL)
+  source $::env(FLOW_TCL)/global_route_setup.tcl
+  global_route -congestion_report_file $reports/eco_congestion_start.rpt
+  global_route -start_incremental
+}
+
+# Choose a replacement for every withdrawn cell in use
+step "choosing replacements from the updated Liberty"
+set fast_updated [lindex $::env(FAST_LIB_FILES) 0]
+set fast_installed $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[file tail $fast_updated]
+set installed_text [read_text $fast_installed]
+set updated_text [read_text $fast_updated]
+set in_use [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $withdrawn} {
+    dict lappend in_use $master $inst
+  }
+}
+set replacement [dict create]
+set unmapped {}
+foreach cell [lsort [dict keys $in_use]] {
+  if {[regexp {__dly(gate|metal)} $cell]} {
+    set twin [delay_twin $cell $installed_text $updated_text]
+  } else {
+    set twin [drive_twin $cell]
+  }
+  if {$twin eq "" && [string match *__a222oi_1 $cell]} {
+    set twin split
+  }
+  if {$twin eq ""} {
+    lappend unmapped $cell
+  }
+  dict set replacement $cell $twin
+}
+if {[llength $unmapped]} {
+  utl::error FLW 954 "No rule maps the withdrawn cells [join $unmapped {, }]"
+}
+
+# Swap each withdrawn instance for its replacement
+set and_or [lindex [lsort -dictionary [cell_names *__a22o_*]] 0]
+set output_stage [drive_twin [lindex [cell_names *__a21oi_1] 0]]
+set split_parts [dict create]
+dict for {cell instances} $in_use {
+  set twin [dict get $replacement $cell]
+  foreach inst $instances {
+    if {$twin eq "split"} {
+      dict set split_parts [[split_a222oi $inst $and_or $output_stage] getName] 1
+    } else {
+      rebuild_instance $inst $twin
+    }
+  }
+  puts [format "  %-34s %-34s %5d" $cell [expr {$twin eq "split" ? "$and_or + $output_stage" : $twin}] [llength $instances]]
+}
+
+# Estimate every net from its placement, then read the frozen wiring's extraction over it, so that
+# the nets that the split and repair make keep an estimate. On the extraction alone repair sized new
+# repeaters for bare pins (r08: buf_1 on 0.13 pF once routed, 1.2 ns lost at ss). Estimates from the
+# global routes give many frozen nets no wire here, and repair stops on them (RSZ-0074).
+estimate_parasitics -placement
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_frozen_$corner.spef
+  }
+}
+
+# Time the swapped design before repair
+step "timing the swapped design"
+set before [worst_slacks "after swap"]
+electrical
+
+# Repair slew and capacitance to the given margin, then setup and hold at both corners.
+# repair_timing sizes and clones but does not rebuffer or swap pins, and leaves buffers in place,
+# since removal would take frozen instances away.
+step "repairing"
+set design_args {}
+foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend design_args $flag $::env($variable)
+  }
+}
+repair_design {*}$design_args -match_cell_footprint -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_buffering -skip_pin_swap -skip_buffer_removal -match_cell_footprint -verbose
+set repaired [worst_slacks "after repair"]
+electrical
+check_limit [count_changes]
+
+# Legalize only new and resized cells, with every unchanged cell locked in place
+step "legalizing the new and resized cells"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
+      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_TCL)/padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Stop if an SRAM moved
+dict for {name place} $macros {
+  set inst [$block findInst $name]
+  if {[list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $place} {
+    utl::error FLW 956 "Macro $name moved from $place"
+  }
+}
+
+if {$routed} {
+  # Take the wiring off every net whose pins changed or moved
+  set touched [dict create]
+  dict for {net members} [net_terms] {
+    if {![dict exists $start_terms $net] || [dict get $start_terms $net] ne $members} {
+      dict set touched $net 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![counted $inst] || ([dict exists $start $name] && [dict get $start $name]
+        eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  # Take the wiring off the nets that ECO_REROUTE_NETS names as well. The router rips up frozen nets
+  # near the rerouted ones, and stops (DRT-1231) where such a net has a pin without an access point;
+  # routed again in the same session, r09 then stalled at 17,000 shorts, and routed from the start
+  # with that net unwired it converged.
+  if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 958 "ECO_REROUTE_NETS names $name, which is not a net"
+      }
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  step "rerouting [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # Time the legalized design before detailed routing, with each net to reroute estimated from its
+  # placement and the rest still extracted. Estimates from the global routes give many frozen nets
+  # no wire at all here.
+  foreach name [dict keys $touched] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  set legalized [worst_slacks "after legalizing"]
+  electrical
+
+  # Route in detail, and repair antennas as the flow does while there are more than before
+  set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] > $frozen_antennas && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    step "repairing antennas, round [incr rounds]"
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $reports/eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 957 "The ECO left nets unrouted"
+  }
+  # Report what the router left, which the frozen wiring may already have had; sign-off judges it
+  set violations [regexp -all -line {^\s*violation type:} [read_text $reports/eco_route_drc.rpt]]
+  puts "routing violations left $violations, antenna violations [check_antennas], frozen $frozen_antennas"
+
+  # Fill the rows and the metal again
+  step "filling"
+  filler_placement $::env(FILL_CELLS)
+  if {$::env(USE_FILL)} {
+    density_fill -rules $::env(FILL_CONFIG)
+  }
+}
+global_connect
+check_placement
+
+# Write the database and constraints that the flow's report and GDS steps read
+set stem [expr {$routed ? "6_1_fill" : "eco_unrouted"}]
+step "writing $results/$stem.odb"
+write_db $results/$stem.odb
+write_sdc -no_timestamp $results/$stem.sdc
+write_verilog $results/$stem.v
+
+# Time the result with the updated rules
+step "timing the result"
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  foreach corner {slow fast} rc {max min} {
+    extract_parasitics -ext_model_file $kit/kit/rules.openrcx.sky130A.$rc.calibre
+    write_spef $results/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+set after [worst_slacks "after the ECO"]
+electrical
+
+# Report counts and slack, and stop on any withdrawn instance or a change over the limit
+set counts [count_changes]
+puts [format "%-24s %12s %12s %12s %12s" "worst slack (ns)" "setup slow" "hold slow" "setup fast" "hold fast"]
+set rows [list "after swap, no repair" $before "after repair" $repaired]
+if {$routed} {
+  lappend rows "after legalizing" $legalized
+}
+foreach {label slacks} [list {*}$rows "after the ECO" $after] {
+  puts [format "%-24s %12.3f %12.3f %12.3f %12.3f" $label {*}$slacks]
+}
+set left 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $withdrawn} {
+    puts "withdrawn cell left: [$inst getName] [[$inst getMaster] getName]"
+    incr left
+  }
+}
+if {$left} {
+  utl::error FLW 959 "$left withdrawn instances are left"
+}
+check_limit $counts
+step "done"

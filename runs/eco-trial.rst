@@ -1,0 +1,38 @@
+Kit-update ECO trials (r08, r09)
+================================
+
+The ECO (``make eco``, ``flow/tcl/eco.tcl``) reads a routed database with the updated Liberty and layer
+RC, replaces each withdrawn cell by its drive-2 twin (a222oi_1 becomes an a22o and an a21oi, the delay
+gate a clkdlybuf4s50), repairs slew, setup and hold, legalizes only new and resized cells, reroutes the
+nets whose pins changed and fills again. No trial has reached a GDS of this version, and ``signoff`` has
+not run on one.
+
+On r08
+------
+
+A first version ran to a GDS in 140 minutes. It replaced 6,555 instances (541 splits), resized 311 and
+added 201 (0.56%), but setup at ss fell from -0.335 ns after the swap to -1.530 ns after the ECO::
+
+        1    0.091    0.436    0.423   14.076 ^ u_front_end/u_nco/_4630_/Y (sky130_fd_sc_hd__nand2b_4)
+                      0.441    0.040   14.116 ^ wire32819/A (sky130_fd_sc_hd__buf_1)
+        1    0.127    2.324    1.912   16.029 ^ wire32819/X (sky130_fd_sc_hd__buf_1)
+                                      -1.530   slack (VIOLATED)
+
+``repair_design`` had run on wire-load models (EST-0027) and sized 55 new buffers for nets with no wire,
+46 of which drove over 0.75 ns once routed, and ``repair_timing`` then read the frozen extraction, which
+holds no entry for new nets. Repair now starts from placement estimates with the frozen extraction read
+over them, so frozen nets keep their extracted values and new ones get an estimate, and the script
+prints slack after repair and after legalization, before detailed routing.
+
+On r09
+------
+
+With that change, on r09's routed database at 4 threads: after the swap -0.167 / +0.151 / +3.121 /
++0.048 ns (setup ss, hold ss, setup ff, hold ff, flow constraints), the same after repair and
+legalization; 6,163 replaced (541 splits), 38 resized, 49 added (0.09%); slew violations 580 to 44.
+The worst setup endpoint is the reset synchronizer's first stage, which only the flow's constraints
+time, with test mode free. Detailed routing first stopped on DRT-1231 at a reset pin whose net was left
+wired, then stalled at about 17,000 shorts; with that reset net unwired as well (``ECO_REROUTE_NETS``) it
+reached no violation in 25 minutes. That run was still in its antenna rounds when this record was
+written. Timing after routing, the GDS and sign-off were not reached. Legalization moved 1,391 changed
+cells by over 5 um, and four new buf_16 repeaters by 130 to 218 um.

@@ -30,8 +30,9 @@ On r09
 With that change, on r09's routed database at 4 threads: after the swap -0.167 / +0.151 / +3.121 /
 +0.048 ns (setup ss, hold ss, setup ff, hold ff, flow constraints), the same after repair and
 legalization; 6,163 replaced (541 splits), 38 resized, 49 added (0.09%); slew violations 580 to 44.
-The worst setup endpoint is the reset synchronizer's first stage, which only the flow's constraints
-time, with test mode free. Detailed routing first stopped on DRT-1231 at a reset pin whose net was left
+The worst setup endpoint is the reset synchronizer's first stage. In r08's result the same endpoint
+missed only under the flow's constraints, which leave test mode free, and had +8.9 ns under those of
+mode func; on r09 that was not checked. Detailed routing first stopped on DRT-1231 at a reset pin whose net was left
 wired, then stalled at about 17,000 shorts; with that reset net unwired as well (``ECO_REROUTE_NETS``) it
 reached no violation in 25 minutes. That run was still in its antenna rounds when this record was
 written. Timing after routing, the GDS and sign-off were not reached. Legalization moved 1,391 changed

@@ -36,7 +36,7 @@ Figures are from run r10 (commit 950608f) unless another source is named.
 | Hold buffers under 8% of cell area | 1.17% (1,119 buffers) | `scripts/hold_buffers.py`, r10 |
 | Coverage 90% of lines and branches | passed, in CI | signoff coverage, r10 |
 | Mutants 85% over all modules, 70% in control | passed | signoff mutants, r10 |
-| Kit-update ECO | not run on a routed database of this version | |
+| Kit-update ECO | `make eco`: on r09, every withdrawn cell replaced with 0.09% of instances changed, setup -0.167 ns before detailed routing (flow constraints); not run to GDS or sign-off | `runs/eco-trial.rst` |
 
 ## RTL freeze
 
@@ -65,7 +65,7 @@ Every miss of the last whole sign-off run stands in `signoff/pending` with its f
   builder's latency balancing of their clock gate branches and now also the repeaters on those gates.
 - Setup margin for the kit update: -0.243 ns at ss with the kit's rules and -0.647 ns with met1 to met3
   capacitance raised by 12%, against +0.3 ns.
-- The kit-update ECO and the hand-off views of a routed design.
+- The kit-update ECO to GDS and sign-off (`runs/eco-trial.rst`), and the hand-off views of a routed design.
 
 Each cause is in `runs/r10-pin-buffers.rst`. The floorplan's channels between side-by-side SRAMs take
 logic and repair buffers, and global routing needed 100 rounds and a smaller met2 to met4 reserve to clear

@@ -84,7 +84,8 @@ block globally in `build/ci`, then runs `signoff run --early` on that database a
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, 56
 minutes at 8 threads), `make cts`, `make global_route`, `make route`, `make final` (fill, final
-database, netlist and GDS), `make views` (abstract LEF, netlists, SPEF and Liberty by corner, SDC by mode),
+database, netlist and GDS), `make views` (abstract LEF, netlists, SPEF and Liberty by corner, SDC by mode), `make eco` (the
+kit-update ECO on the final database, in `build/if_detector_eco`; not yet part of `make signoff`),
 `make check`, `make early` and `make step STEPS=...` (single flow steps in a build folder). `NUM_CORES`
 sets the thread count (4 by default; the runs in `runs/` used 8) and `BUILD` the build folder
 (`build/if_detector`). Each stage runs again only when the content of its inputs changes.

@@ -92,3 +92,19 @@ max = 64
 [[goal]]
 figure = "macro_area_um2"
 min = 2470000
+
+# outline frozen with the RTL: 3,163 x 2,259 um, 1.4 : 1 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7145000
+max = 7145500
+
+[[goal]]
+figure = "die_width_um"
+min = 3162.9
+max = 3163.1
+
+[[goal]]
+figure = "die_height_um"
+min = 2258.9
+max = 2259.1

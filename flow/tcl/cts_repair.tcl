@@ -2,9 +2,13 @@
 
 set block [ord::get_db_block]
 
-# Find the clock net of the registers that capture an SRAM's read data, through buffers
-proc capture_clock_net {inst} {
-  set nets [list [[$inst findITerm "dout0\[0\]"] getNet]]
+# Find the clock net of the registers that capture an SRAM port's read data, through buffers
+proc capture_clock_net {inst port} {
+  set iterm [$inst findITerm "dout$port\[0\]"]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "NULL"
+  }
+  set nets [list [$iterm getNet]]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
@@ -27,17 +31,36 @@ proc capture_clock_net {inst} {
   return "NULL"
 }
 
-# Clock each SRAM pin from a buffer of its own beside its capture registers' leaf buffer, fed from
-# the net above that buffer, so that it arrives with them. Hung on the leaf net itself, the pin and
-# its wire left that leaf's registers with 0.3 to 0.5 ns of clock slew at tt. In r09 the buffer stood
-# at the pin, so the net above carried the long wire to it (0.41 pF, 0.62 ns of slew at ss), and the
-# SRAM clocks came up to 0.54 ns after their registers. The buffer now drives that wire.
+# Clock each SRAM pin from a buffer of its own beside the leaf buffer of the registers that capture
+# that port's read data (port 0's where the port's read data is not used), fed from the net above that
+# buffer, so that it arrives with them. Hung on the leaf net itself, the pin and its wire left that
+# leaf's registers with 0.3 to 0.5 ns of clock slew at tt. In r09 the buffer stood at the pin, so the
+# net above carried the long wire to it (0.41 pF, 0.62 ns of slew at ss). In r10 each clk1 buffer stood
+# by port 0's leaf, across the macro from clk1, and the NCO table's clk1 wire ran 1.44 mm with 110
+# diodes. Where the leaf buffer stands over 400 um from the pin, a second buffer beside the pin ends
+# the long wire on a standard cell's gate.
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set far_pin [expr {400.0 * $dbu}]
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  return $net
+}
 foreach entry $::sram_clock_pins {
   lassign $entry name pin
   set inst [$block findInst $name]
-  set leaf [capture_clock_net $inst]
+  set leaf [capture_clock_net $inst [string index $pin end]]
+  if {$leaf eq "NULL"} {
+    set leaf [capture_clock_net $inst 0]
+  }
   if {$leaf eq "NULL"} {
     utl::error FLW 930 "No capture register found for $name"
   }
@@ -54,22 +77,39 @@ foreach entry $::sram_clock_pins {
 
   # The buffer's name differs from its net's, or the written Verilog declares one name twice
   set base [string map {/ _ [ _ ] _} $name]_$pin
-  set buffer [odb::dbInst_create $block $clock_buffer_master ${base}_clkbuf]
-  set net [odb::dbNet_create $block ${base}_clock]
-  $net setSigType CLOCK
   lassign [$leaf_buffer getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
+  set net [clock_buffer $clock_buffer_master $base $parent $x $y]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set distance [expr {abs([$pin_box xCenter] - $x) + abs([$pin_box yCenter] - $y)}]
+  set where ""
+  if {$distance > $far_pin} {
+    # Beside the pin, outside the macro and its halo, on the pin's edge
+    set box [$inst getBBox]
+    set px [$pin_box xCenter]
+    set py [$pin_box yCenter]
+    set inset [expr {16 * $dbu}]
+    if {[$pin_box xMin] <= [$box xMin] + $dbu} {
+      set px [expr {[$box xMin] - $inset}]
+    } elseif {[$pin_box xMax] >= [$box xMax] - $dbu} {
+      set px [expr {[$box xMax] + $inset}]
+    } elseif {[$pin_box yMin] <= [$box yMin] + $dbu} {
+      set py [expr {[$box yMin] - $inset}]
+    } else {
+      set py [expr {[$box yMax] + $inset}]
+    }
+    set net [clock_buffer $pin_buffer_master ${base}_pin $net $px $py]
+    set where [format ", %.0f um away, and a buffer at the pin" [expr {$distance / double($dbu)}]]
+  }
   [$inst findITerm $pin] connect $net
-  utl::report "$name/$pin on [$buffer getName], fed from [$parent getName]"
+  utl::report "$name/$pin on ${base}_clkbuf, fed from [$parent getName]$where"
 }
 
-# Put a repeater halfway along each clock wire that runs over 300 um from its driver to a register's
-# or a clock gate's clock pin. In r09 such wires, from leaf buffers to ring port registers at the north
-# edge and from trunk buffers to clock gates, left 27 clock pins over the 150 ps slew limit at tt
-# (worst 360 ps). Buffer inputs are left alone: the trunk's spans are the tree's own.
+# Put a repeater beside the sinks of each clock wire that runs over 300 um from its driver to a
+# register's or a clock gate's clock pin. In r09 such wires, from leaf buffers to ring port registers
+# at the north edge and from trunk buffers to clock gates, left 27 clock pins over the 150 ps slew
+# limit at tt (worst 360 ps). Buffer inputs are left alone: the trunk's spans are the tree's own. In
+# r10 the repeaters stood halfway, and one of them south of point buffer 0 with its registers north
+# of it (430 ps at tt), so they now stand at their sinks' centre and drive only short wires.
 estimate_parasitics -placement
 set far_sink [expr {300.0 * $dbu}]
 set near_sinks [expr {150.0 * $dbu}]
@@ -119,8 +159,7 @@ foreach net [$block getNets] {
   foreach group $groups {
     lassign $group first_x first_y names xs ys
     set count [llength $names]
-    lappend far_groups [list $names [expr {($xs / $count + $driver_x) / 2.0 / $dbu}] \
-      [expr {($ys / $count + $driver_y) / 2.0 / $dbu}]]
+    lappend far_groups [list $names [expr {$xs / $count / double($dbu)}] [expr {$ys / $count / double($dbu)}]]
   }
 }
 foreach group $far_groups {
@@ -167,6 +206,147 @@ detailed_placement
 # Read the constraints again, so that port delays count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+estimate_parasitics -placement
+report_clock_skew
+
+# Align the write registers of each SRAM with its clock. The tree builder's latency balancing put a
+# chain of delay buffers ahead of the FIR history gates, and in r10 the history write registers
+# clocked 0.85 to 1.83 ns after their SRAMs at ss, against the 0.3 ns that the plan allows. The input
+# of each such gate (or of its repeater) moves up the chain, one delay buffer at a time, to the net
+# that brings the registers' mean arrival nearest to the SRAM's clock pin; delay buffers left without
+# a load are removed.
+proc write_clock_pins {macro port} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match "din$port*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {__s?e?df} $master]} {
+        lappend pins [$driver findITerm CLK]
+        break
+      }
+      if {![regexp {__buf_} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $pins
+}
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach port {0 1} {
+    set registers [write_clock_pins $macro $port]
+    if {![llength $registers]} {
+      continue
+    }
+    set clock_pin [get_pins [$macro getName]/clk$port]
+    # Walk from a register's clock up to its clock gate
+    set net [[lindex $registers 0] getNet]
+    set gate ""
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+        set gate $driver
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    # The pin to move: the gate's clock input, or its repeater's input when the repeater serves it alone
+    set tap [$gate findITerm CLK]
+    set driver [net_driver [$tap getNet]]
+    if {$driver ne "" && [regexp {__clkbuf_} [[$driver getMaster] getName]] && [llength [[$tap getNet] getITerms]] == 2} {
+      set tap [$driver findITerm A]
+    }
+    set candidates [list [$tap getNet]]
+    set net [$tap getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match *delaybuf* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend candidates $net
+    }
+    if {[llength $candidates] < 2} {
+      continue
+    }
+    set best [lindex $candidates 0]
+    set best_offset [expr {[mean_arrival $registers] - [get_property $clock_pin arrival_max_rise]}]
+    set start_offset $best_offset
+    foreach net [lrange $candidates 1 end] {
+      $tap disconnect
+      $tap connect $net
+      estimate_parasitics -placement
+      set offset [expr {[mean_arrival $registers] - [get_property $clock_pin arrival_max_rise]}]
+      if {abs($offset) < abs($best_offset)} {
+        set best $net
+        set best_offset $offset
+      }
+      if {$offset < 0} {
+        break
+      }
+    }
+    $tap disconnect
+    $tap connect $best
+    utl::report [format "%s/clk%s: write registers behind %s from %+.3f to %+.3f ns of the clock pin, tapped at %s" \
+      [$macro getName] $port [$gate getName] $start_offset $best_offset [$best getName]]
+  }
+}
+# Remove the delay buffers that no longer drive anything
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match *delaybuf* [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [llength [$out getITerms]] == 1} {
+      utl::report "Removing [$inst getName], which drives nothing"
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      set removed 1
+    }
+  }
+}
 estimate_parasitics -placement
 report_clock_skew
 

@@ -84,7 +84,7 @@ foreach role $rows(middle) {
 lassign $rows(middle) nco coefficients
 set x_of($nco) $x_of([lindex $rows(north) 0])
 set centred [expr {($core_lx + $core_ux - $width($coefficients)) / 2.0}]
-set x [expr {max($centred, $x_of($nco) + $width($nco) + $channel)}]
+set x [expr {max($centred, $x_of($nco) + $width($nco) + $middle_channel)}]
 set x_of($coefficients) [expr {$core_lx + ceil(($x - $core_lx) / $site_width) * $site_width}]
 
 # Place the macros
@@ -106,6 +106,16 @@ foreach role [array names macro] {
   set y2 [expr {[$box yMax] / double($dbu) + $halo}]
   create_blockage -region [list $x1 $y1 $x2 $y2]
 }
+
+# Keep every cell out of the middle channel between the halos, over the macros' height. Launch
+# registers and drivers of the side pins there stand at its mouths (sram_capture.tcl). A soft blockage
+# would keep out global placement only; the legalizer ignores it.
+set channel_lx [expr {$x_of($nco) + $width($nco) + $halo}]
+set channel_ux [expr {$x_of($coefficients) - $halo}]
+set channel_ly [expr {max($y_of($nco), $y_of($coefficients))}]
+set channel_uy [expr {min($y_of($nco) + $height($nco), $y_of($coefficients) + $height($coefficients))}]
+create_blockage -region [list $channel_lx $channel_ly $channel_ux $channel_uy]
+utl::report "Middle channel [format {%.1f %.1f %.1f %.1f} $channel_lx $channel_ly $channel_ux $channel_uy] kept free of cells"
 
 # Keep global placement out of the row channels away from the macros' side pins
 set pin_zone 250.0

@@ -18,6 +18,10 @@ set macro_roles {
 # Floorplan margins in um
 set edge_strip 70.0
 set channel 60.0
+# The channel between the NCO table and the coefficient SRAM holds both macros' side pins. At 60 um its
+# mouths were the most crowded gcells of the die, and repair buffers legalized in it drove nets that
+# left it by detours of up to 2.5 mm (r10). It is widened, and kept free of cells.
+set middle_channel 180.0
 set halo 10.0
 
 # Global routing cells are 6.9 um squares from the die origin. Each macro's pin edge is set so that the

@@ -72,6 +72,17 @@ proc sram_launch_register {net} {
   return ""
 }
 
+# Whether a point lies under a hard placement blockage
+proc blocked {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set bbox [$blockage getBBox]
+    if {![$blockage isSoft] && $x >= [$bbox xMin] && $x < [$bbox xMax] && $y >= [$bbox yMin] && $y < [$bbox yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move each register that drives only an SRAM input pin in front of that pin, beyond the capture rows,
 # since a long wire into the macro's small gate area breaks the antenna rule and delays the pin
 set moved 0
@@ -97,12 +108,24 @@ foreach macro [$block getInsts] {
     set below [expr {($port eq "0") != $mirrored}]
     set offset [expr {$halo + 2 * $row_height + ($moved % 2) * $row_height}]
     set x [$pin_box xMin]
-    if {[$pin_box xMax] <= [$box xMin]} {
-      set x [expr {[$box xMin] - $halo - 10 * $dbu}]
+    # A side pin's box reaches 1 um into the macro
+    set west [expr {[$pin_box xMin] <= [$box xMin] + $dbu}]
+    set east [expr {[$pin_box xMax] >= [$box xMax] - $dbu}]
+    if {$west || $east} {
+      if {$west} {
+        set x [expr {[$box xMin] - $halo - 10 * $dbu}]
+      } else {
+        set x [expr {[$box xMax] + $halo}]
+      }
       set y [$pin_box yMin]
-    } elseif {[$pin_box xMin] >= [$box xMax]} {
-      set x [expr {[$box xMax] + $halo}]
-      set y [$pin_box yMin]
+      # Beside a channel that is kept free of cells, stand at its nearer mouth
+      if {[blocked $x $y]} {
+        if {[$pin_box yCenter] < ([$box yMin] + [$box yMax]) / 2} {
+          set y [expr {[$box yMin] - $offset - $row_height}]
+        } else {
+          set y [expr {[$box yMax] + $offset}]
+        }
+      }
     } elseif {$below} {
       set y [expr {[$box yMin] - $offset - $row_height}]
     } else {

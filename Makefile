@@ -174,21 +174,35 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 
 route: $(STAMPS)/route.done
 
-# Metal fill, final database, netlist and GDS
+# Closure on the routed database, metal fill, final database, netlist and GDS
 # The platform's layer map has no entry for fill, so the GDS writer put metal fill on layers of its
 # own numbering. A run-time copy of the map adds each metal's fill layer.
 PLATFORM_LYT = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';\#
 
+# The closure stage extracts the routed wiring with the kit's rules, repairs slew, capacitance, setup
+# and hold on it, legalizes only new and resized cells, reroutes the changed nets, repairs antennas and
+# fills. Its slack came within 50 ps of sign-off's on earlier blocks ('signoff help closing', ECOs).
+# Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair.
+CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl global_route_setup.tcl padding.tcl)
+OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(SDC) ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
+  ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \
+  ECO_TIMING_ARGS='-skip_buffer_removal' SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.05 SLEW_MARGIN=20
+CLOSURE_REROUTE_NETS ?=
+
 $(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
-	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT),echo "$(LYT_EDIT)"; $(call config_sections,Finishing))
+	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT) $(CLOSURE_SCRIPTS),echo "$(LYT_EDIT)" "$(CLOSURE_ARGS)"; $(call config_sections,Finishing))
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
-	@echo "Finishing in $(BUILD_DIR)"
+	@echo "Closing and finishing in $(BUILD_DIR)"
 	sed "$(LYT_EDIT)" $(PLATFORM_LYT) > $(KIT_DIR)/sky130hd.lyt
 	grep -q "met5.FILL : 59/28" $(KIT_DIR)/sky130hd.lyt
 	$(ORFS) clean_finish
-	$(ORFS) finish KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
+	rm -f $(RESULTS)/eco_*
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure_extract $(CLOSURE_ARGS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure $(CLOSURE_ARGS)
+	$(ORFS) do-6_final.sdc do-6_report do-gds KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v

@@ -373,11 +373,18 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters on the west edge and ``ring_clk`` on the north edge, and each drives a root buffer 20 um
-inside its pin, so that the port sees one short load. The tree builder balances levels across the nine
-clock gates, whose branches would otherwise arrive early. The SRAMs stay off the net while the tree is
+inside its pin, so that the port sees one short load. The tree builder balances latency across the nine
+clock gates with delay buffers. The SRAMs stay off the net while the tree is
 built, because the builder would give them a tree of their own and delay the register tree to match it.
-Each SRAM clock pin then gets a clock buffer of its own beside the pin, fed from the net above the leaf
-buffer of its capture registers, so that it arrives with them without loading their leaf. Each SRAM's clock must
+Each SRAM clock pin then gets a clock buffer of its own beside the leaf buffer of the registers that
+capture that port's read data (port 0's where the port's read data is not registered), fed from the net
+above that leaf buffer, so that it arrives with them without loading their leaf. Where that leaf buffer
+stands over 400 um from the pin, a second buffer beside the pin ends the long wire on a standard cell. The
+builder's delay buffers made the FIR history gates' branches late: in run r10 the history write registers
+clocked 0.85 to 1.83 ns after their SRAMs at ss. Each gate whose registers write an SRAM therefore takes its
+clock from the point of its delay chain that brings their mean arrival nearest to the SRAM clock pin, and
+delay buffers left without a load are removed. A clock wire of over 300 um from its driver to a register
+or clock gate gets a repeater at its sinks. Each SRAM's clock must
 reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
 path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks
 this on the clock tree and the final database. After the tree is built, the constraints are read again
@@ -499,7 +506,13 @@ row is therefore placed so that its pin edge lies 3.4 um inside a cell, and the 
 tracks share that cell. With the south row's pins across a cell boundary, global routing kept 94
 overflows at them after 30 iterations (run r07).
 
-Channels between SRAMs are at least 60 um wide. Each FIR's multiply-accumulate unit sits at the pin edge of
+Channels between SRAMs are at least 60 um wide. The channel between the NCO table and the coefficient SRAM
+holds the side pins of both, the table's port 1 address and select and the coefficient SRAM's port 0 address,
+clock, select and write enable. At 60 um its mouths were the most crowded routing cells of the die, and
+repair buffers legalized inside it drove nets that left it by detours of up to 2.5 mm (run r10). That
+channel is 180 um wide, with the coefficient SRAM 120 um east of the centre that a 60 um channel gives, and
+no cell stands in it over the macros' height: the registers and drivers of its pins stand at its mouths.
+Each FIR's multiply-accumulate unit sits at the pin edge of
 its history SRAM. The NCO's sine and cosine and the coefficient word are registered at the source and again
 beside each consumer.
 

@@ -17,6 +17,10 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 10
 ECO_LIMIT_PCT ?= 8
 
+# The kit update sizes and clones but does not rebuffer or swap pins, and leaves buffers in place,
+# since removal would take frozen instances away
+ECO_TIMING_ARGS ?= -skip_buffering -skip_pin_swap -skip_buffer_removal
+
 # Frozen nets to rewire as well, where the detailed router stopped on one of their pins (DRT-1231)
 ECO_REROUTE_NETS ?=
 
@@ -27,13 +31,16 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   TECH_LEF=$(ECO_KIT)/platform/sky130_fd_sc_hd.tlef SC_LEF=$(ECO_KIT)/platform/sky130_fd_sc_hd_merged.lef \
   RCX_RULES=$(ECO_KIT)/platform/rcx_patterns.rules LAYER_PARASITICS_FILE=$(ECO_KIT)/platform/setRC.tcl
 
+ECO_RULES = ECO_RULES_SLOW=$(ECO_KIT)/kit/rules.openrcx.sky130A.max.calibre \
+  ECO_RULES_FAST=$(ECO_KIT)/kit/rules.openrcx.sky130A.min.calibre
+
 ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl global_route_setup.tcl padding.tcl) \
   $(addprefix scripts/,kit_update.py check_kit_update.py scale_rc_rules.py) $(FLOW_SDC)
 
 .PHONY: eco
 
 $(ECO_STAMPS)/eco.sum: $(STAMPS)/final.sum FORCE
-	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS)';)
+	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS) $(ECO_TIMING_ARGS)';)
 
 # Write the updated views, extract the frozen wiring with them, run the ECO, then the flow's own
 # report and GDS steps on the database that the ECO leaves
@@ -45,10 +52,10 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	@echo "Running the ECO on $(BUILD_DIR)/final.odb in $(ECO_DIR)"
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT)
+	  ECO_START=$(BUILD_DIR)/final.odb $(ECO_RULES)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(SDC) ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
-	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' \
+	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	@echo "Writing the final database, netlist and GDS of the ECO"
 	$(ECO_ORFS) do-6_report do-gds

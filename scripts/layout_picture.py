@@ -77,9 +77,26 @@ def draw(json_path, png_path, width):
     for rect in boxes["cells"]:
         top.shapes(units[rect[4]]).insert(box(rect))
 
+    # Legend east of the die, a swatch and a name for each unit and for the SRAMs
+    labels = layout.layer(2, 0)
+    die_x1, die_y1, die_x2, die_y2 = boxes["die"]
+    step = (die_y2 - die_y1) / (len(UNITS) + 2)
+    swatch = 0.6 * step
+    legend_x = die_x2 + 0.3 * step
+    entries = [(name, units[number]) for number, (name, _, _) in enumerate(UNITS)] + [("SRAM", macros)]
+    for row, (name, layer) in enumerate(entries):
+        y = die_y2 - (row + 1) * step
+        top.shapes(layer).insert(kdb.DBox(legend_x, y, legend_x + swatch, y + swatch))
+        top.shapes(labels).insert(kdb.DText(name, kdb.DTrans(legend_x + 1.4 * swatch, y + 0.2 * swatch)))
+    legend_width = 1.4 * swatch + 0.3 * step + 0.38 * (die_x2 - die_x1)
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("text-color", "#000000")
+    view.set_config("default-text-size", str(0.3 * step))
+    view.set_config("text-font", "0")
     index = view.show_layout(layout, False)
     view.max_hier()
 
@@ -95,12 +112,12 @@ def draw(json_path, png_path, width):
     view.clear_layers()
     style((0, 0), "#000000", 1)
     style((1, 0), MACRO_COLOR, 0)
+    style((2, 0), "#000000", 1)
     for number, (_, _, color) in enumerate(UNITS):
         style((10 + number, 0), color, 0)
-    view.zoom_fit()
-    die_width = boxes["die"][2] - boxes["die"][0]
-    die_height = boxes["die"][3] - boxes["die"][1]
-    height = int(width * die_height / die_width)
+    margin = 0.01 * (die_x2 - die_x1)
+    view.zoom_box(kdb.DBox(die_x1 - margin, die_y1 - margin, die_x2 + legend_width, die_y2 + margin))
+    height = int(width * (die_y2 - die_y1 + 2 * margin) / (die_x2 + legend_width - die_x1 + margin))
     view.save_image(png_path, width, height)
     print(f"Wrote {png_path} ({width} x {height})")
 

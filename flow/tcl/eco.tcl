@@ -1,7 +1,9 @@
-# Kit update ECO
+# Routed-database ECO
 
+# With ECO_KIT set it applies the kit update; without, it is the frozen flow's closure stage, which
+# repairs the routed design on its extracted parasitics with the installed kit.
 source $::env(FLOW_TCL)/eco_cells.tcl
-set kit $::env(ECO_KIT)
+set kit [expr {[info exists ::env(ECO_KIT)] ? $::env(ECO_KIT) : ""}]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set routed [expr {![info exists ::env(ECO_UNROUTED)] || !$::env(ECO_UNROUTED)}]
@@ -89,14 +91,14 @@ proc check_limit {counts} {
     puts [format "replaced %d (and-or cells of splits %d), resized %d, added %d, removed %d: %.2f%% of %d instances" \
       $replaced $split $resized $added $removed $percent [dict size $::start]]
   }
-  if {[dict get $counts percent] >= $::env(ECO_LIMIT_PCT)} {
+  if {$::env(ECO_LIMIT_PCT) ne "" && [dict get $counts percent] >= $::env(ECO_LIMIT_PCT)} {
     utl::error FLW 951 [format "The ECO changes or adds %.2f%% of the instances, the limit is %s%%" \
       [dict get $counts percent] $::env(ECO_LIMIT_PCT)]
   }
 }
 
-# Read the updated Liberty at both corners
-step "reading the updated Liberty"
+# Read the Liberty at both corners
+step "reading the Liberty"
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -105,14 +107,17 @@ foreach corner {slow fast} {
 }
 
 # Stop if a withdrawn cell could still be chosen
-set withdrawn [split [string trim [read_text $kit/withdrawn.txt]] \n]
+set withdrawn {}
+if {$kit ne ""} {
+  set withdrawn [split [string trim [read_text $kit/withdrawn.txt]] \n]
+}
 foreach cell $withdrawn {
   if {[llength [get_lib_cells -quiet $cell]]} {
     utl::error FLW 952 "$cell is withdrawn but is in the Liberty that was read"
   }
 }
 
-# Read the frozen design with its constraints and the updated layer RC
+# Read the routed design with its constraints and the layer RC
 step "reading $::env(ECO_START)"
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -121,7 +126,7 @@ if {$routed && ![design_is_routed]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-source $kit/platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Record the frozen design's cells, places and connections
@@ -155,57 +160,61 @@ if {$routed} {
   step "routing globally"
   source $::env(FASTROUTE_TCL)
   source $::env(FLOW_TCL)/global_route_setup.tcl
-  global_route -congestion_report_file $reports/eco_congestion_start.rpt
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/eco_congestion_start.rpt
   global_route -start_incremental
 }
 
-# Choose a replacement for every withdrawn cell in use
-step "choosing replacements from the updated Liberty"
-set fast_updated [lindex $::env(FAST_LIB_FILES) 0]
-set fast_installed $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[file tail $fast_updated]
-set installed_text [read_text $fast_installed]
-set updated_text [read_text $fast_updated]
-set in_use [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $withdrawn} {
-    dict lappend in_use $master $inst
-  }
-}
-set replacement [dict create]
-set unmapped {}
-foreach cell [lsort [dict keys $in_use]] {
-  if {[regexp {__dly(gate|metal)} $cell]} {
-    set twin [delay_twin $cell $installed_text $updated_text]
-  } else {
-    set twin [drive_twin $cell]
-  }
-  if {$twin eq "" && [string match *__a222oi_1 $cell]} {
-    set twin split
-  }
-  if {$twin eq ""} {
-    lappend unmapped $cell
-  }
-  dict set replacement $cell $twin
-}
-if {[llength $unmapped]} {
-  utl::error FLW 954 "No rule maps the withdrawn cells [join $unmapped {, }]"
-}
-
-# Swap each withdrawn instance for its replacement
-set and_or [lindex [lsort -dictionary [cell_names *__a22o_*]] 0]
-set output_stage [drive_twin [lindex [cell_names *__a21oi_1] 0]]
 set split_parts [dict create]
-dict for {cell instances} $in_use {
-  set twin [dict get $replacement $cell]
-  foreach inst $instances {
-    if {$twin eq "split"} {
-      dict set split_parts [[split_a222oi $inst $and_or $output_stage] getName] 1
-    } else {
-      rebuild_instance $inst $twin
+set replacement [dict create]
+if {$kit ne ""} {
+  # Choose a replacement for every withdrawn cell in use
+  step "choosing replacements from the updated Liberty"
+  set fast_updated [lindex $::env(FAST_LIB_FILES) 0]
+  set fast_installed $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[file tail $fast_updated]
+  set installed_text [read_text $fast_installed]
+  set updated_text [read_text $fast_updated]
+  set in_use [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $withdrawn} {
+      dict lappend in_use $master $inst
     }
   }
-  puts [format "  %-34s %-34s %5d" $cell [expr {$twin eq "split" ? "$and_or + $output_stage" : $twin}] [llength $instances]]
+  set replacement [dict create]
+  set unmapped {}
+  foreach cell [lsort [dict keys $in_use]] {
+    if {[regexp {__dly(gate|metal)} $cell]} {
+      set twin [delay_twin $cell $installed_text $updated_text]
+    } else {
+      set twin [drive_twin $cell]
+    }
+    if {$twin eq "" && [string match *__a222oi_1 $cell]} {
+      set twin split
+    }
+    if {$twin eq ""} {
+      lappend unmapped $cell
+    }
+    dict set replacement $cell $twin
+  }
+  if {[llength $unmapped]} {
+    utl::error FLW 954 "No rule maps the withdrawn cells [join $unmapped {, }]"
+  }
+
+  # Swap each withdrawn instance for its replacement
+  set and_or [lindex [lsort -dictionary [cell_names *__a22o_*]] 0]
+  set output_stage [drive_twin [lindex [cell_names *__a21oi_1] 0]]
+  set split_parts [dict create]
+  dict for {cell instances} $in_use {
+    set twin [dict get $replacement $cell]
+    foreach inst $instances {
+      if {$twin eq "split"} {
+        dict set split_parts [[split_a222oi $inst $and_or $output_stage] getName] 1
+      } else {
+        rebuild_instance $inst $twin
+      }
+    }
+    puts [format "  %-34s %-34s %5d" $cell [expr {$twin eq "split" ? "$and_or + $output_stage" : $twin}] [llength $instances]]
+  }
 }
 
 # Estimate every net from its placement, then read the frozen wiring's extraction over it, so that
@@ -224,9 +233,8 @@ step "timing the swapped design"
 set before [worst_slacks "after swap"]
 electrical
 
-# Repair slew and capacitance to the given margin, then setup and hold at both corners.
-# repair_timing sizes and clones but does not rebuffer or swap pins, and leaves buffers in place,
-# since removal would take frozen instances away.
+# Repair slew and capacitance to the given margin, then setup and hold at both corners, with the
+# moves that ECO_TIMING_ARGS leaves
 step "repairing"
 set design_args {}
 foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
@@ -236,7 +244,7 @@ foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 }
 repair_design {*}$design_args -match_cell_footprint -verbose
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_buffering -skip_pin_swap -skip_buffer_removal -match_cell_footprint -verbose
+  {*}$::env(ECO_TIMING_ARGS) -match_cell_footprint -verbose
 set repaired [worst_slacks "after repair"]
 electrical
 check_limit [count_changes]
@@ -357,8 +365,8 @@ write_verilog $results/$stem.v
 step "timing the result"
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  foreach corner {slow fast} rc {max min} {
-    extract_parasitics -ext_model_file $kit/kit/rules.openrcx.sky130A.$rc.calibre
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::env(ECO_RULES_[string toupper $corner])
     write_spef $results/eco_$corner.spef
   }
   foreach corner {slow fast} {

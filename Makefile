@@ -183,16 +183,19 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # The closure stage extracts the routed wiring with the kit's rules, repairs slew, capacitance, setup
 # and hold on it, legalizes only new and resized cells, reroutes the changed nets, repairs antennas and
 # fills. Its slack came within 50 ps of sign-off's on earlier blocks ('signoff help closing', ECOs).
-# Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair.
+# Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
+# times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
+# the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
+# no mode has.
 CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl global_route_setup.tcl padding.tcl)
 OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(SDC) ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
+CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
   ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \
   ECO_TIMING_ARGS='-skip_buffer_removal' SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.05 SLEW_MARGIN=20
 CLOSURE_REROUTE_NETS ?=
 
 $(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
-	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT) $(CLOSURE_SCRIPTS),echo "$(LYT_EDIT)" "$(CLOSURE_ARGS)"; $(call config_sections,Finishing))
+	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT) $(CLOSURE_SCRIPTS) $(FLOW_SDC),echo "$(LYT_EDIT)" "$(CLOSURE_ARGS)"; $(call config_sections,Finishing))
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	@echo "Closing and finishing in $(BUILD_DIR)"

@@ -126,7 +126,11 @@ if {$routed && ![design_is_routed]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Record the frozen design's cells, places and connections

@@ -120,3 +120,109 @@ and the bench prints the case's identifier with each check.
      - The step handshake is four-phase, and the sequencer raises a request only while the acknowledge is
        low.
      - ``handshake``: core resets around each phase of the step handshake with a slow source
+   * - DR15
+     - The coefficient SRAM now spans x 1,510 to 2,193 um, and its centre lies 270 um east of the core
+       centre, while the FIRs stand at their history SRAMs between x 646 and 1,666 um. Of its 683 um
+       width, 466 um lie between point buffers 0 and 2, and it no longer sits between the north and south
+       FIRs as the region table says. The coefficient word is registered once "at the centre", but the
+       core centre lies inside this SRAM and the centre of the four FIRs inside the NCO table. The longer
+       wires cost little at 12.5 ns. The farthest FIR is about 2 mm from the capture registers over two
+       register stages, about 0.7 ns of buffered wire each against 10.5 ns, and the move adds about 0.08 ns.
+     - low
+     - The region table gives the SRAM's actual place (middle band, east of the NCO channel, between point
+       buffers 0 and 2), and the plan says where the middle register of the coefficient word stands.
+     - not yet covered
+   * - DR16
+     - No cell may stand in the NCO channel over the macros' height, and the launch registers of its side
+       pins stand at its mouths. The coefficient SRAM's port 0 address pins (``addr0[2]`` to ``addr0[8]``)
+       lie 141 to 185 um above its bottom edge, and their registers at the south mouth stand about 180 to
+       230 um from them. Those of the NCO table's port 1 address pins (68 to 97 um up) stand about 105 to
+       135 um away. The plan drives every address pin from a register within 100 um. With a register's
+       output diffusion of 0.43 um2, the antenna side-area rule lets only about 100 um of met3 or met4
+       reach a pin of 0.06 um2 gate area, so these nets need diodes, which the blockage also pushes to the
+       mouths.
+     - medium
+     - The blockage leaves a strip about 15 um wide beside each of the two address pin groups, and the
+       launch registers of those pins are placed there and fixed before legalization. They then stand
+       within 100 um of their pins, and repair buffers find no free site in the channel.
+     - not yet covered
+   * - DR17
+     - The select and write enable pins in the channel (``csb0`` and ``web0`` of the coefficient SRAM,
+       ``csb1`` of the NCO table) are driven through an inverter, because the wrappers drive them with
+       ``~cs``, ``~we`` and ``~cs1``. The move of launch registers follows buffers only. Neither the
+       register nor the inverter of these three pins is moved to a mouth, and the length of their wires
+       is left to global placement.
+     - low
+     - The move follows inverters as well, as the SRAM clock skew check does, and places the inverter at
+       the nearer mouth with its register beside it.
+     - not yet covered
+   * - DR18
+     - The floorplan check holds only channels narrower than 120 um to the 60 um minimum, and it looks for
+       cells only in the 10 um halos. A middle channel narrowed again below 180 um, or a cell inside it,
+       passes the check. The plan does not say whether the channel's rows keep their well taps.
+     - low
+     - The plan says whether well taps stand in the channel. The floorplan check holds the channel to
+       180 um and fails on any other instance inside it over the macros' height.
+     - not yet covered
+   * - DR19
+     - The re-tap picks the net of the delay chain that brings the write registers' mean arrival nearest to
+       the SRAM clock pin, but the 0.3 ns window holds for each register at both corners. The tap moves in
+       whole delay buffers, and in run r04 three of them gave 1.6 ns at ss, about 0.53 ns each. A branch
+       whose mean is 0.85 ns late can then reach only +0.32 or -0.21 ns, and one 1.83 ns late only +0.24
+       or -0.29 ns. A register more than 0.06 or 0.09 ns beyond its branch's mean, on the side of that
+       residue, then stays outside the window although the rule was followed. The rule names no corner, while in run r10 the same branches were
+       up to 1.83 ns late at ss and 0.62 ns at ff. The script also passes over a gate without a report
+       when it finds no delay chain.
+     - medium
+     - The rule chooses the tap that minimizes the largest offset of any of the port's launch and capture
+       registers at ss and at ff, as the SRAM clock skew check measures them. It trims the remainder with
+       a clock buffer on the gate's input, not with a delay cell, which the kit update withdraws. The step
+       reports each gate's result and stops with an error when a register stays outside 0.3 ns or a gate
+       that clocks write registers has no chain.
+     - ``scripts/sram_clock_skew.py`` on the clock tree and the final database, for every port 0 register
+       at both corners
+   * - DR20
+     - The re-tap runs after the repeater pass. The pass shares one repeater among far sinks within 150 um
+       of each other (the history and multiply-accumulate gates of one FIR on one net, for example), and
+       where a gate's repeater serves other clock pins too, the script moves the gate's own clock pin. The
+       gate is then fed over more than 300 um from a net of the chain with no repeater. In run r09 such
+       wires left clock gates and far registers over 150 ps at tt (worst 360 ps). The upper nets of the
+       chain also take the moved wire, and no slew repair or check follows before sign-off.
+     - medium
+     - A gate that shares a repeater gets one of its own before its input is moved. The repeater pass runs
+       again on the nets that the re-tap changed, and the step ends with a clock slew check against
+       150 ps at tt on the placement estimate.
+     - The clock slew check of sign-off, after routing only
+   * - DR21
+     - With each clock repeater at its sinks' centre, the whole long wire hangs on the driver's net and
+       ends at the repeater's input, which the repeater rule leaves alone. The ring port registers north
+       of point buffer 0 have their leaf buffer south of it. The route round the SRAM that gave 430 ps at
+       tt from a clkbuf_8 in run r10 now runs from that leaf buffer to the repeater's input. The slew moves
+       from the registers to a pin of the clock tree, and the leaf's own registers carry the wire's load.
+     - medium
+     - A clock wire whose route round an SRAM is longer than 300 um gets a repeater about every 300 um
+       along that route, the last at the sinks. The plan states that the 150 ps limit holds at every pin
+       of the clock tree, buffer inputs included.
+     - The clock slew check of sign-off, after routing only
+   * - DR22
+     - The SRAM clock skew check follows port 0 only (``clk0``, ``dout0`` and the port 0 inputs). The NCO
+       table reads the cosine on port 1 every cycle. Under the changed rule its ``clk1`` has a buffer of
+       its own at the port 1 capture leaf on the top edge, while the port 1 launch registers stand at the
+       top and bottom edges and at both channel mouths, up to 417 um apart. None of them is held to the
+       0.3 ns window.
+     - medium
+     - The check also follows port 1 wherever it is used, which is the NCO table only, with the ``dout1``
+       capture registers and the ``addr1`` and ``csb1`` launch registers against ``clk1``.
+     - not yet covered
+   * - DR23
+     - Port 1 is tied off on nine SRAMs, but the wrappers connect its ``clk1`` to the clock. By the
+       changed rule each such pin takes its buffer at port 0's capture leaf on the pin edge, while
+       ``clk1`` lies on the opposite edge, at least 513 um away on the 256-word macro and 541 um on the
+       512-word one. Nine clock wires of over half a millimetre then run round the macros with 18 buffers
+       for ports that never read. The Liberty gives ``clk1`` the same internal energy per edge whether
+       ``csb1`` is high or low.
+     - low
+     - Where port 1 is tied off, the wrapper ties ``clk1`` low, once the macro is known to need no clock
+       on a deselected port. Until then such a pin is fed from the clock leaf nearest to it, since its
+       arrival does not matter.
+     - not yet covered

@@ -44,8 +44,10 @@ foreach macro [$block getInsts] {
 }
 utl::report "Moved $moved SRAM capture registers to their pins"
 
-# Find the register behind a net, through buffers, when the net serves nothing else
-proc sram_launch_register {net} {
+# Find the register behind a net, and the buffers and inverters between, when each net on the way
+# serves nothing else. The select and write enable pins are driven through an inverter.
+proc sram_launch_chain {net} {
+  set chain {}
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
     set loads 0
@@ -62,11 +64,12 @@ proc sram_launch_register {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {__s?e?df} $master]} {
-      return $inst
+      return [linsert $chain 0 $inst]
     }
-    if {![regexp {__buf_} $master]} {
+    if {![regexp {__(buf|inv)_} $master]} {
       return ""
     }
+    lappend chain $inst
     set net [[$inst findITerm A] getNet]
   }
   return ""
@@ -83,8 +86,9 @@ proc blocked {x y} {
   return 0
 }
 
-# Move each register that drives only an SRAM input pin in front of that pin, beyond the capture rows,
-# since a long wire into the macro's small gate area breaks the antenna rule and delays the pin
+# Move each register that drives only an SRAM input pin in front of that pin, with its buffers and
+# inverters, beyond the capture rows, since a long wire into the macro's small gate area breaks the
+# antenna rule and delays the pin
 set moved 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -100,8 +104,8 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    set inst [sram_launch_register $net]
-    if {$inst eq ""} {
+    set chain [sram_launch_chain $net]
+    if {$chain eq ""} {
       continue
     }
     set pin_box [$iterm getBBox]
@@ -131,7 +135,9 @@ foreach macro [$block getInsts] {
     } else {
       set y [expr {[$box yMax] + $offset}]
     }
-    $inst setLocation $x $y
+    foreach inst $chain {
+      $inst setLocation $x $y
+    }
     incr moved
   }
 }

@@ -55,6 +55,21 @@ if {[regexp {WARNING|ERROR} $messages]} {
   utl::error FLW 972 "The func constraints gave warnings"
 }
 
+# Stop on a second corner or a driving cell that is left
+if {[llength [sta::scenes]] != 1} {
+  utl::error FLW 975 "The $corner model needs a session with one corner, this one has [llength [sta::scenes]]"
+}
+set written [file join $views if_detector_${corner}_model.sdc]
+write_sdc -no_timestamp $written
+set stream [open $written]
+set constraints [read $stream]
+close $stream
+file delete $written
+if {[regexp {set_driving_cell} $constraints]} {
+  utl::error FLW 976 "The $corner model's constraints still set a driving cell"
+}
+utl::report "One corner loaded, $corner, and no driving cell set"
+
 # Report the session's timing
 report_clock_min_period
 report_worst_slack -max

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the plan, and who worked concrete
 cases through it to break it. Each row below is a case that held against the plan, with the fix that went
 into the specification and the bench run that covers it. Bench runs are named by their ``+test`` argument,
-and the bench prints the case's identifier with each check.
+and the bench prints the case's identifier with each check. Rows DR15 to DR23 concern the floorplan and clock tree
+after run r10. Where their fix is not yet made, the row says so under Covered by.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +143,10 @@ and the bench prints the case's identifier with each check.
        reach a pin of 0.06 um2 gate area, so these nets need diodes, which the blockage also pushes to the
        mouths.
      - medium
-     - The blockage leaves a strip about 15 um wide beside each of the two address pin groups, and the
-       launch registers of those pins are placed there and fixed before legalization. They then stand
-       within 100 um of their pins, and repair buffers find no free site in the channel.
-     - not yet covered
+     - After global placement the blockage opens a strip 15 um wide along each group of side pins in the
+       channel, and the launch registers of those pins are moved into it beside their pins. Legalization
+       settles them there. Repair buffers can still take a free site in a strip.
+     - Placement log of each run (pin strips and moved registers), and the antenna check of sign-off
    * - DR17
      - The select and write enable pins in the channel (``csb0`` and ``web0`` of the coefficient SRAM,
        ``csb1`` of the NCO table) are driven through an inverter, because the wrappers drive them with
@@ -153,9 +154,9 @@ and the bench prints the case's identifier with each check.
        register nor the inverter of these three pins is moved to a mouth, and the length of their wires
        is left to global placement.
      - low
-     - The move follows inverters as well, as the SRAM clock skew check does, and places the inverter at
-       the nearer mouth with its register beside it.
-     - not yet covered
+     - The move follows inverters as well, as the SRAM clock skew check does, and places the register and
+       every buffer and inverter behind the pin at the pin.
+     - Placement log of each run, and the slew and antenna checks of sign-off
    * - DR18
      - The floorplan check holds only channels narrower than 120 um to the 60 um minimum, and it looks for
        cells only in the 10 um halos. A middle channel narrowed again below 180 um, or a cell inside it,

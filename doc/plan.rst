@@ -511,7 +511,8 @@ holds the side pins of both, the table's port 1 address and select and the coeff
 clock, select and write enable. At 60 um its mouths were the most crowded routing cells of the die, and
 repair buffers legalized inside it drove nets that left it by detours of up to 2.5 mm (run r10). That
 channel is 180 um wide, with the coefficient SRAM 120 um east of the centre that a 60 um channel gives, and
-no cell stands in it over the macros' height: the registers and drivers of its pins stand at its mouths.
+no cell stands in it over the macros' height. After global placement a strip 15 um wide opens along each group
+of side pins, and the launch registers of those pins are moved into it beside them.
 Each FIR's multiply-accumulate unit sits at the pin edge of
 its history SRAM. The NCO's sine and cosine and the coefficient word are registered at the source and again
 beside each consumer.

@@ -54,7 +54,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  ECO_START=$(BUILD_DIR)/final.odb $(ECO_RULES)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(SDC) ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
+	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
 	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	@echo "Writing the final database, netlist and GDS of the ECO"

@@ -59,3 +59,10 @@ $(VIEWS_DIR)/if_detector_%.lib: $(VIEWS_DIR)/if_detector_%.spef $(VIEW_SCRIPTS)/
 $(VIEWS_DIR)/if_detector_%.sdc: $(SPEF_VIEWS) $(VIEW_SCRIPTS)/views_sdc.tcl $(VIEW_SDC)
 	@echo "Writing the $* constraints, log $(LOGS)/views_sdc_$*.log"
 	$(call run_views,sdc_$*,views_sdc.tcl,$(VIEW_ODB) $(SPEF_VIEWS) $(PROJECT_ROOT)/constraints/$*.sdc,$@,MODE=$*)
+
+# Check the timing models against the block's own timing of each corner
+.PHONY: views_check
+views_check: $(VIEW_CORNERS:%=$(VIEWS_DIR)/if_detector_%.lib) $(SPEF_VIEWS)
+	@echo "Comparing the timing models with the block, report $(VIEWS_DIR)/compare_views.txt"
+	$(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --odb $(VIEW_ODB) --kit $(KIT_DIR) --threads $(NUM_CORES) \
+	  --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/compare_views.txt

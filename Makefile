@@ -96,7 +96,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 
 # Global placement, port buffering, repair and legalization
-PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_placed.tcl pin_strips.tcl sram_capture.tcl scan_stitch.tcl resized.tcl long_wires.tcl place_report.tcl placed.tcl)
+PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_placed.tcl pin_strips.tcl sram_capture.tcl scan_stitch.tcl resized.tcl long_wires.tcl blocked_taps.tcl place_report.tcl placed.tcl)
 
 # Check a placed database in each mode: constraints that match nothing, unconstrained endpoints, slack
 define check_placed

@@ -15,9 +15,9 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 CELL = "if_detector"
 SESSION_TIMEOUT = 3600
 
-# The views' values are written to 10 fs and the output tables are read between points spaced by a factor of
-# 3.7, which costs a few ps. 20 ps stays well under the block's 94 ps of hold slack at ff and shows a driving
-# cell counted into the clock port (about 25 ps) or another corner's values (hundreds of ps).
+# The views' values are written to 10 fs, and the output tables are read between load points about four times
+# apart, which costs a few ps. 20 ps stays well under the block's 94 ps of hold slack at ff, and still shows a
+# driving cell counted into every arc or another corner's values, which are hundreds of ps off.
 TOLERANCE_NS = 0.020
 
 CHECK_TYPES = {
@@ -72,7 +72,7 @@ proc views_outputs {stream} {
         set worst {}
         foreach end [find_timing_paths -${transition}_to $port -path_delay $side -group_path_count 1000 \
                        -endpoint_path_count 1000] {
-          if {![regexp {^\S+ [\^v](?:min|max) (\S+) ([\^v]) } [[$end path] tag] -> clock mark]} {
+          if {![regexp { [\^v](?:min|max) (\S+) ([\^v]) } [[$end path] tag] -> clock mark]} {
             error "$name: no launching clock in path tag [[$end path] tag]"
           }
           set edge [views_edge $mark]
@@ -99,7 +99,7 @@ proc views_clock_tree {stream clocks} {
         set paths [$vertex path_iterator $transition $side]
         while {[$paths has_next]} {
           set path [$paths next]
-          if {![regexp {^\S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock mark]} continue
+          if {![regexp { [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock mark]} continue
           if {$clock ni $clocks} continue
           set value [expr {[$path arrival] - [[sta::find_clock $clock] time [views_edge $mark]]}]
           set key [list $clock $transition $side]
@@ -373,10 +373,10 @@ def measure(args):
             if "set_driving_cell" in line:
                 raise RuntimeError("a driving cell is set")
             if line.startswith("set_load"):
-                match = re.fullmatch(r"set_load -pin_load (\S+) \[get_ports \{?([^\]{}]+)\}?\]\s*", line)
+                match = re.fullmatch(r"set_load -pin_load (\S+) \[get_ports (?:\{([^{}]+)\}|([^\s{}]+))\]\s*", line)
                 if match is None:
                     raise RuntimeError(f"cannot read {line.strip()}")
-                for port in match.group(2).split():
+                for port in (match.group(2) or match.group(3)).split():
                     loads[port] = float(match.group(1))
 
     # Measure with the constraints' derates, then without them
@@ -460,8 +460,9 @@ def compare(corner, path, measured, tolerance):
         faults.append(f"{corner}: port {port} is in the view only")
     for port in sorted(block_ports - view_ports):
         faults.append(f"{corner}: port {port} is in the block only")
+    supplies = sorted(port for port in block_ports & view_ports if measured["ports"][port] in ("power", "ground"))
     for port in sorted(block_ports & view_ports):
-        if directions[port] != measured["ports"][port]:
+        if port not in supplies and directions[port] != measured["ports"][port]:
             faults.append(f"{corner}: port {port} is {directions[port]} in the view, {measured['ports'][port]} in the block")
 
     # Match the arcs
@@ -475,14 +476,17 @@ def compare(corner, path, measured, tolerance):
         if key not in derated:
             faults.append(f"{corner}: {' '.join(key)} is in the view and not timed in the block")
             continue
-        rows.append((key, view[key], derated[key], nominal.get(key)))
+        if key not in nominal:
+            faults.append(f"{corner}: {' '.join(key)} is not timed in the block without derates")
+            continue
+        rows.append((key, view[key], derated[key], nominal[key]))
     timed = {key[1] for key in view} | {key[1] for key in derated}
-    untimed = sorted(port for port in block_ports & view_ports if port not in timed)
+    untimed = sorted(port for port in block_ports & view_ports if port not in timed and port not in supplies)
 
     # Tabulate by port group and check
     header = (f"{'ports':<16} {'check':<14} {'clock':<9} {'side':<4} {'arcs':>4} {'view':>15} {'block':>15} "
               f"{'worst':>8} {'nominal':>8}  worst arc")
-    lines += ["", "Values in ns; worst is view minus block with the constraints' derates, nominal without them",
+    lines += ["", "Values in ns. Worst is the view minus the block with the constraints' derates, nominal the same without them",
               header]
     groups = {}
     for key, view_value, block_value, nominal_value in rows:
@@ -491,23 +495,27 @@ def compare(corner, path, measured, tolerance):
             (view_value, block_value, nominal_value, f"{port} {transition}"))
     for (group, kind, clock, side), members in sorted(groups.items()):
         worst = max(members, key=lambda member: abs(member[0] - member[1]))
-        nominal_worst = max((member for member in members if member[2] is not None),
-                            key=lambda member: abs(member[0] - member[2]), default=None)
+        nominal_worst = max(members, key=lambda member: abs(member[0] - member[2]))
         view_values = [member[0] for member in members]
         block_values = [member[1] for member in members]
-        nominal_text = f"{nominal_worst[0] - nominal_worst[2]:+8.3f}" if nominal_worst else f"{'-':>8}"
         lines.append(f"{group:<16} {KIND_LABELS[kind]:<14} {clock:<9} {side:<4} {len(members):>4} "
                      f"{min(view_values):7.3f}{max(view_values):8.3f} {min(block_values):7.3f}"
-                     f"{max(block_values):8.3f} {worst[0] - worst[1]:+8.3f} {nominal_text}  {worst[3]}")
+                     f"{max(block_values):8.3f} {worst[0] - worst[1]:+8.3f} {nominal_worst[0] - nominal_worst[2]:+8.3f}  {worst[3]}")
         over = [member for member in members if abs(member[0] - member[1]) > tolerance]
         if over:
             faults.append(f"{corner}: {len(over)} {KIND_LABELS[kind]} {side} arcs of {group} against {clock} differ "
                           f"by more than {tolerance * 1000:.0f} ps, worst {worst[3]} at "
                           f"{(worst[0] - worst[1]) * 1000:+.0f} ps")
+        over = [member for member in members if abs(member[0] - member[2]) > tolerance]
+        if over:
+            faults.append(f"{corner}: {len(over)} {KIND_LABELS[kind]} {side} arcs of {group} against {clock} differ "
+                          f"from the timing without derates by more than {tolerance * 1000:.0f} ps, worst "
+                          f"{nominal_worst[3]} at {(nominal_worst[0] - nominal_worst[2]) * 1000:+.0f} ps")
     if untimed:
         lines.append(f"No timing in the view or the block: {' '.join(untimed)}")
-    details = [f"{corner}\t{' '.join(key)}\t{view_value:.5f}\t{block_value:.5f}\t"
-               f"{'' if nominal_value is None else f'{nominal_value:.5f}'}"
+    if supplies:
+        lines.append(f"Supplies, {' and '.join(f'{port} {directions[port]}' for port in supplies)} in the view")
+    details = [f"{corner}\t{' '.join(key)}\t{view_value:.5f}\t{block_value:.5f}\t{nominal_value:.5f}"
                for key, view_value, block_value, nominal_value in rows]
     return faults, lines, details
 
@@ -524,7 +532,6 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS, help="largest allowed difference in ns")
     parser.add_argument("--threads", type=int, default=4, help="threads of each openroad session")
     parser.add_argument("--report", help="file for the tables and every arc")
-    parser.add_argument("--measured", help="folder to keep or reuse the sessions' results")
     parser.add_argument("--corner", help=argparse.SUPPRESS)
     parser.add_argument("--json", help=argparse.SUPPRESS)
     parser.add_argument("--spef", help=argparse.SUPPRESS)
@@ -563,17 +570,7 @@ def main():
     details = ["corner\tarc\tview\tblock\tnominal"]
     with tempfile.TemporaryDirectory() as folder:
         for corner in args.corners:
-            kept = os.path.join(args.measured, f"{corner}.json") if args.measured else None
-            if kept and os.path.isfile(kept):
-                print(f"Reading the {corner} session's results from {kept}", flush=True)
-                with open(kept) as handle:
-                    measured = json.load(handle)
-            else:
-                measured = run_corner(args, corner, folder)
-                if kept:
-                    os.makedirs(args.measured, exist_ok=True)
-                    with open(kept, "w") as handle:
-                        json.dump(measured, handle)
+            measured = run_corner(args, corner, folder)
             if not measured["derated"]:
                 faults.append(f"{corner}: the session timed no port")
             corner_faults, corner_lines, corner_details = compare(corner, libs[corner], measured, args.tolerance)

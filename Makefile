@@ -183,7 +183,9 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # The closure stage extracts the routed wiring with the kit's rules, repairs slew, capacitance, setup
 # and hold on it, legalizes only new and resized cells, reroutes the changed nets, repairs antennas and
 # fills. Its slack came within 50 ps of sign-off's on earlier blocks ('signoff help closing', ECOs).
-# Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
+# A second round runs on the first one's result where that still misses setup or hold, since the
+# rerouted nets come out longer than their estimates (r10: +0.307 ns at ss before detailed routing,
+# +0.047 after). Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
 # times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
 # the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
 # no mode has.
@@ -205,6 +207,14 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/eco_*
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure_extract $(CLOSURE_ARGS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure $(CLOSURE_ARGS)
+	@echo "Closure round 1 left setup and hold (slow, fast), slew and capacitance violations: $$(cat $(RESULTS)/eco_result.txt)"
+	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0)}' $(RESULTS)/eco_result.txt; then \
+	  cp $(RESULTS)/6_1_fill.odb $(BUILD_DIR)/closure_round1.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure2_extract \
+	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure2 \
+	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb; \
+	fi
 	$(ORFS) do-6_final.sdc do-6_report do-gds KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds

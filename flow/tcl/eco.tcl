@@ -381,6 +381,9 @@ if {$routed} {
 }
 set after [worst_slacks "after the ECO"]
 electrical
+set result [open $results/eco_result.txt w]
+puts $result "$after [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+close $result
 
 # Report counts and slack, and stop on any withdrawn instance or a change over the limit
 set counts [count_changes]

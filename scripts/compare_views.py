@@ -16,7 +16,7 @@ CELL = "if_detector"
 SESSION_TIMEOUT = 3600
 
 # The views' values are written to 10 fs, and the output tables are read between load points about four times
-# apart, which costs a few ps. 20 ps stays well under the block's 94 ps of hold slack at ff, and still shows a
+# apart, which costs a few ps. 20 ps stays well under r10's 94 ps of hold slack at ff, and still shows a
 # driving cell counted into every arc or another corner's values, which are hundreds of ps off.
 TOLERANCE_NS = 0.020
 

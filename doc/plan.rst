@@ -430,6 +430,13 @@ aims at a worst slack above -0.6 ns. The routed design keeps at least +0.3 ns of
 the kit update slows wire-loaded gates by 3 to 6%. A buffered wire costs about 0.7 ns per mm, so a crossing
 of the 3 mm core gets a register stage of its own.
 
+The last repair is made on the routed design. The closure stage extracts the routed wiring with the kit's
+rules at ss and ff, repairs slew, capacitance, setup to +0.3 ns at ss and hold to +0.05 ns against the func
+constraints, legalizes only the new and resized cells, reroutes the nets whose pins changed, repairs
+antennas and fills the rows and metal again. Where its result still misses setup or hold, a second round
+runs on it. On run r10 one round took setup at ss from -0.243 to +0.047 ns by its own extraction, with 21
+cells resized and 73 added.
+
 An SRAM read leaves the macro after the falling edge, so the path to the capture register has
 6.25 - 0.53 x 1.1 - 0.375 - setup, about 5 ns.
 

@@ -142,5 +142,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r10-pin-buffers.rst
+   * - r10c
+     - r10's routed database, closure stage of 59693c3
+     - closure stage, GDS, sign-off (FAIL: slew, clock slew; setup met)
+     - +0.046
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 695,103
+     - 73,817
+     - r10c-closure.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -213,7 +213,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure2_extract \
 	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb && \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure2 \
-	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb; \
+	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb ECO_SECOND_ROUND=1; \
 	fi
 	$(ORFS) do-6_final.sdc do-6_report do-gds KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb

@@ -21,6 +21,10 @@ ECO_LIMIT_PCT ?= 8
 # since removal would take frozen instances away
 ECO_TIMING_ARGS ?= -skip_buffering -skip_pin_swap -skip_buffer_removal
 
+# A second round runs on the first one's result where that still misses setup or hold: on r10c the
+# 21,534 rerouted nets took setup at ss from +0.066 ns before detailed routing to -0.236 after. Its
+# changes are counted from the frozen design.
+
 # Frozen nets to rewire as well, where the detailed router stopped on one of their pins (DRT-1231)
 ECO_REROUTE_NETS ?=
 
@@ -57,6 +61,16 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
 	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	@echo "ECO round 1 left setup and hold (slow, fast), slew and capacitance violations: $$(cat $(ECO_RESULTS)/eco_result.txt)"
+	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0)}' $(ECO_RESULTS)/eco_result.txt; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/eco_round1.odb; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco2_extract \
+	    ECO_START=$(ECO_DIR)/eco_round1.odb $(ECO_RULES) && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco2 ECO_SECOND_ROUND=1 \
+	    ECO_START=$(ECO_DIR)/eco_round1.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
+	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN); \
+	fi
 	@echo "Writing the final database, netlist and GDS of the ECO"
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final.odb

@@ -63,33 +63,33 @@ proc count_changes {} {
     }
     set name [$inst getName]
     dict set present $name 1
-    if {[dict exists $::start $name]} {
-      set master [lindex [dict get $::start $name] 0]
-      if {[dict exists $::replacement $master]} {
+    if {[dict exists $::counted_from $name]} {
+      set master [lindex [dict get $::counted_from $name] 0]
+      if {$master in $::withdrawn} {
         dict incr counts replaced
       } elseif {$master ne [[$inst getMaster] getName]} {
         dict incr counts resized
       }
-    } elseif {[dict exists $::split_parts $name]} {
+    } elseif {[dict exists $::all_split_parts $name]} {
       dict incr counts split
     } else {
       dict incr counts added
     }
   }
-  dict for {name place} $::start {
+  dict for {name place} $::counted_from {
     if {![dict exists $present $name]} {
       dict incr counts removed
     }
   }
   set changed [expr {[dict get $counts resized] + [dict get $counts added] + [dict get $counts removed]}]
-  dict set counts percent [expr {100.0 * $changed / [dict size $::start]}]
+  dict set counts percent [expr {100.0 * $changed / [dict size $::counted_from]}]
   return $counts
 }
 
 proc check_limit {counts} {
   dict with counts {
     puts [format "replaced %d (and-or cells of splits %d), resized %d, added %d, removed %d: %.2f%% of %d instances" \
-      $replaced $split $resized $added $removed $percent [dict size $::start]]
+      $replaced $split $resized $added $removed $percent [dict size $::counted_from]]
   }
   if {$::env(ECO_LIMIT_PCT) ne "" && [dict get $counts percent] >= $::env(ECO_LIMIT_PCT)} {
     utl::error FLW 951 [format "The ECO changes or adds %.2f%% of the instances, the limit is %s%%" \
@@ -146,6 +146,15 @@ foreach inst [$block getInsts] {
 }
 set start_terms [net_terms]
 step "[dict size $start] instances, [dict size $macros] macros, [dict size $start_terms] signal nets"
+
+# Count changes from the frozen design, which a second round reads from the first round's list
+set frozen_list $results/eco_frozen_list.txt
+if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
+  lassign [read_text $frozen_list] counted_from first_split_parts
+} else {
+  set counted_from $start
+  set first_split_parts {}
+}
 
 # Count the frozen wiring's antenna violations, which repair after rerouting need not go below
 if {$routed} {
@@ -219,6 +228,13 @@ if {$kit ne ""} {
     }
     puts [format "  %-34s %-34s %5d" $cell [expr {$twin eq "split" ? "$and_or + $output_stage" : $twin}] [llength $instances]]
   }
+}
+
+set all_split_parts [dict merge [dict create {*}$first_split_parts] $split_parts]
+if {!([info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND))} {
+  set list_file [open $frozen_list w]
+  puts $list_file [list $counted_from $all_split_parts]
+  close $list_file
 }
 
 # Estimate every net from its placement, then read the frozen wiring's extraction over it, so that

@@ -8,11 +8,13 @@ ECO_KIT := $(ECO_DIR)/kit_update
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_RESULTS := $(ECO_DIR)/results/sky130hd/if_detector/base
 
-# Repair margins on extracted parasitics, and the limit on changed and added instances. An ECO
-# round's slack came within 50 ps of sign-off's ('signoff help closing', ECOs). The flow repairs
+# Repair margins on extracted parasitics, and the limit on changed and added instances. Setup is
+# repaired to +0.4 ns, since the rerouted nets come out longer than their placement estimates: on
+# r10c, +0.066 ns before detailed routing became -0.236 after it, and a second round's +0.107 became
+# -0.072. The flow repairs
 # slew to half the limit, for diodes added later; the ECO adds few, and at half the limit it
 # resized 15% of r08's instances.
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.4
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 10
 ECO_LIMIT_PCT ?= 8

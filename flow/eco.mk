@@ -55,6 +55,10 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	rm -rf $(ECO_KIT)
 	$(PYTHON) scripts/kit_update.py --out $(ECO_KIT)
 	$(PYTHON) scripts/check_kit_update.py --out $(ECO_KIT)
+	@echo "Synthesizing the frozen RTL with the updated Liberty, for sign-off's netlist checks"
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/synth.v
 	@echo "Running the ECO on $(BUILD_DIR)/final.odb in $(ECO_DIR)"
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \

@@ -8,9 +8,10 @@ patience = 4
 build = "build/if_detector_eco"
 frozen = "build/if_detector"
 
-# The ECO changes no RTL, so equivalence is proved against the frozen design's synthesis
+# The ECO changes no RTL. The frozen design's synthesis holds withdrawn cells, which the updated
+# Liberty lacks, so the netlist checks read the same RTL synthesized with the updated Liberty.
 [files]
-synth = "$frozen/synth.v"
+synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 

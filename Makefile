@@ -96,7 +96,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 
 # Global placement, port buffering, repair and legalization
-PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_placed.tcl pin_strips.tcl sram_capture.tcl scan_stitch.tcl resized.tcl long_wires.tcl blocked_taps.tcl place_report.tcl placed.tcl)
+PLACE_SCRIPTS = $(addprefix flow/tcl/,padding.tcl global_placed.tcl pin_strips.tcl sram_capture.tcl scan_stitch.tcl resized.tcl long_wires.tcl blocked_taps.tcl row_taps.tcl place_report.tcl placed.tcl)
 
 # Check a placed database in each mode: constraints that match nothing, unconstrained endpoints, slack
 define check_placed
@@ -189,7 +189,7 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
 # the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
 # no mode has.
-CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl global_route_setup.tcl padding.tcl)
+CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl row_taps.tcl global_route_setup.tcl padding.tcl)
 OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
   ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \

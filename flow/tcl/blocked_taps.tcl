@@ -19,3 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Removed $removed well taps under placement blockages"
+
+# Tap the stretches of those rows that the pin strips leave open
+source $::env(FLOW_TCL)/row_taps.tcl
+tap_row_stretches

@@ -262,19 +262,40 @@ foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
     lappend design_args $flag $::env($variable)
   }
 }
+# Leave the nets into SRAM inputs as placed. The run-time Liberty holds the address pins to 0.15 ns,
+# and on r11 repair added buffers to them that legalization could only put at the middle channel's
+# mouth, 150 um from the pins, which gave 1.6 ns of slew at ss against sign-off's 0.75 ns.
+set sram_net_names [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set sram_net_names [[$iterm getNet] getName] 1
+    }
+  }
+}
+set sram_nets [lmap name [dict keys $sram_net_names] {sta::find_net $name}]
+utl::report "[llength $sram_nets] nets into SRAM inputs left as placed"
+set_dont_touch $sram_nets
 repair_design {*}$design_args -match_cell_footprint -verbose
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$::env(ECO_TIMING_ARGS) -match_cell_footprint -verbose
+unset_dont_touch $sram_nets
 set repaired [worst_slacks "after repair"]
 electrical
 check_limit [count_changes]
 
-# Legalize only new and resized cells, with every unchanged cell locked in place
+# Tap the row stretches that hold cells but no tap, then legalize only new and resized cells and those
+# that a tap displaced, with every other cell locked in place
+source $::env(FLOW_TCL)/row_taps.tcl
+set displaced [tap_row_stretches]
 step "legalizing the new and resized cells"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name] && $name ni $displaced
       && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

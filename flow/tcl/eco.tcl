@@ -253,6 +253,69 @@ step "timing the swapped design"
 set before [worst_slacks "after swap"]
 electrical
 
+# Repair the clock slew at register and SRAM clock pins, which repair leaves alone. Sign-off holds
+# them to 150 ps at tt; at ss the same pins read about 1.6 times as much (r11: 218 ps at tt, 353 ps at
+# ss). A clock buffer below clkbuf_16 that drives a pin over 0.22 ns at ss is sized up, and pins still
+# over then get a repeater at their centre.
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc pin_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set clock_slew_limit 0.22
+set slow_pins [slow_clock_pins $clock_slew_limit]
+step "[llength $slow_pins] clock pins over $clock_slew_limit ns at the slow corner"
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach pin $slow_pins {
+  set driver [pin_driver $pin]
+  if {$driver ne "" && [regexp {__clkbuf_(\d+)$} [[$driver getMaster] getName] -> drive] && $drive < 16} {
+    utl::report "Sizing up [$driver getName] for [get_full_name $pin]"
+    $driver swapMaster $strong
+  }
+}
+set slow_pins [slow_clock_pins $clock_slew_limit]
+set groups [dict create]
+foreach pin $slow_pins {
+  set driver [pin_driver $pin]
+  if {$driver ne ""} {
+    dict lappend groups [$driver getName] $pin
+  }
+}
+dict for {driver pins} $groups {
+  set xs 0
+  set ys 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  set count [llength $pins]
+  set base [string map {/ _ [ _ ] _ $ _ \\ {}} [get_full_name [lindex $pins 0]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+    -location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]] \
+    -buffer_name ${base}_slewrep -net_name ${base}_slewnet
+  utl::report "$count clock pins of $driver on a repeater, first [get_full_name [lindex $pins 0]]"
+}
+foreach net [$block getNets] {
+  if {[string match *_slewnet* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # Repair slew and capacitance to the given margin, then setup and hold at both corners, with the
 # moves that ECO_TIMING_ARGS leaves
 step "repairing"

@@ -1,11 +1,11 @@
-Kit-update ECO trials (r08, r09)
-================================
+Kit-update ECO trials (r08, r09, r10c)
+======================================
 
 The ECO (``make eco``, ``flow/tcl/eco.tcl``) reads a routed database with the updated Liberty and layer
 RC, replaces each withdrawn cell by its drive-2 twin (a222oi_1 becomes an a22o and an a21oi, the delay
 gate a clkdlybuf4s50), repairs slew, setup and hold, legalizes only new and resized cells, reroutes the
-nets whose pins changed and fills again. No trial has reached a GDS of this version, and ``signoff`` has
-not run on one.
+nets whose pins changed and fills again. The trial on r10c reached a GDS and a sign-off run of the ECO
+configuration; the earlier ones did not.
 
 On r08
 ------
@@ -37,3 +37,24 @@ wired, then stalled at about 17,000 shorts; with that reset net unwired as well 
 reached no violation in 25 minutes. That run was still in its antenna rounds when this record was
 written. Timing after routing, the GDS and sign-off were not reached. Legalization moved 1,391 changed
 cells by over 5 um, and four new buf_16 repeaters by 130 to 218 um.
+
+On r10c
+-------
+
+``make eco`` ran on r10c, r10's routed database after the closure stage, at commit fe254a2 with 6
+threads. It synthesized nothing then (the synthesis with the updated Liberty came in the next commit and
+was run by hand for the sign-off below). Round 1 replaced 6,156 instances and took setup at ss from
+-0.344 ns after the swap to +0.066 ns before detailed routing and -0.236 ns after it, with 21,534 nets
+rerouted. Round 2 rerouted 187 nets, +0.107 ns before detailed routing and -0.072 ns after. In all it
+changed or added 187 instances beyond the replacements (0.21%). Each round took about 33 minutes, and
+neither left a routing or antenna violation. The figures by kind are in the kit-update note
+(``doc/kit_update.rst``).
+
+``signoff run signoff/if_detector_eco.toml`` on the result, with the netlist checks reading the frozen RTL
+synthesized with the updated Liberty, gave SIGNOFF FAIL with 27 groups passing, DRC, LVS, antennas,
+equivalence, gatesim, IR and power among them. It failed setup at ss by 0.0719 ns on one endpoint (the
+ECO's own figure was -0.072 ns), and slew (162 pins at ss) and clock slew (7 pins at tt), both carried
+over from r10's clock tree, which r10c keeps. The record group failed since the ECO configuration has
+no recorded row. The ECO now repairs setup to +0.4 ns, for the loss on rerouted nets that both rounds
+showed; that setting has not run yet.
+

@@ -288,6 +288,9 @@ foreach pin $slow_pins {
   }
 }
 set slow_pins [slow_clock_pins $clock_slew_limit]
+
+# insert_buffer needs an estimate of every net (EST-0104); the extraction is read again after it
+estimate_parasitics -placement
 set groups [dict create]
 foreach pin $slow_pins {
   set driver [pin_driver $pin]
@@ -313,6 +316,11 @@ dict for {driver pins} $groups {
 foreach net [$block getNets] {
   if {[string match *_slewnet* [$net getName]]} {
     $net setSigType CLOCK
+  }
+}
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_frozen_$corner.spef
   }
 }
 

@@ -153,5 +153,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r10c-closure.rst
+   * - r11
+     - ff7d1d5 to global placement, 213f197 to routing, fe254a2 closure
+     - GDS, sign-off (FAIL: taps, LVS, slew, clock slew; setup met)
+     - +0.334
+     - 0
+     - +0.088
+     - 0 (after 13 rounds)
+     - 0
+     - 695,103
+     - 73,807
+     - r11-channel.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -62,4 +62,74 @@ the allowance was not used; the next run can drop it.
 Sign-off
 --------
 
-To be filled from the sign-off run of this database.
+SIGNOFF FAIL with 23 groups passing, among them DRC, antennas, routing, equivalence, the RTL comparison,
+gatesim, power (184 mW) and IR (0.44%). Setup passed in both modes, so the slack group failed only on its
+pending row, which no longer had a miss under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r10
+     - r11
+   * - Setup at ss, func
+     - -0.244 ns
+     - +0.334 ns
+   * - Hold at ff
+     - +0.094 ns
+     - +0.088 ns
+   * - Slew over 0.75 ns at ss
+     - 178 pins, worst 1.95 ns
+     - 55 pins, worst 1.61 ns
+   * - Register clock pins over 150 ps at tt
+     - 7, worst 430 ps
+     - 8, worst 218 ps
+   * - Tap check
+     - pass
+     - 16 cells without a tap
+   * - LVS
+     - pass
+     - VDD in three pieces
+   * - SRAM clock skew, worst launch register at ss
+     - +1.83 ns
+     - +0.46 ns
+   * - Setup at ss, kit's rules and met1 to met3 capacitance x 1.12
+     - -0.243 and -0.647 ns
+     - +0.335 and +0.189 ns
+
+The tool's lines::
+
+   fail taps: 16 cells lie on a well with no tap cell (LEF class CORE WELLTAP): wire33672 at (1343.66, 1313.76),
+     u_front_end/u_coef_store/table_addr[2]$_DFF_P_ at (1487.64, 1058.08), ...
+   fail opens: 1 opens: VDD is in 3 pieces, the smallest with wire33672/VPB (1345.73, 1315.12), ...
+   fail slew/func/ss_100C_1v60: 55 pins over; worst u_front_end/u_coef_store/u_coefficients/u_macro/addr0[4] 1.612 ns
+   fail slew/func/tt_025C_1v80: 218.3 ps (at most 150), u_ring_if/response_data[25]$_SDFFE_PP0P_/CLK; 8 of 11385 pins over
+
+The causes:
+
+- Taps and LVS. The taps that stood under the channel's blockage were removed before legalization, and
+  some rows of the pin strips kept none, so the n-wells of the launch registers there float.
+- Slew. Before the closure stage the address nets of the coefficient SRAM ran from launch registers and
+  ``clkbuf_1`` buffers in the strip, beside the pins. The stage's repair, against the run-time Liberty's
+  0.15 ns at those pins, added ``buf_1`` buffers, and legalization, with every other cell locked, could
+  only put them at the channel's mouth, 150 um from the pins, with up to 10 diodes on each net.
+- Clock slew. The leaf nets of the ring clock and one FIR register reach a few registers far from their
+  leaf buffer, and the clk0 buffers of point buffers 0 and 2 were ``clkbuf_8`` on long wires.
+- SRAM clock skew. The history write registers of FIRs b1 and b2 are now within 0.3 ns; a1 and a2 are
+  +0.45 and +0.46 ns late at ss, since the re-tap moves in whole delay buffers.
+
+The project's checks: floorplan, scan shift, four-state, hold buffers and margin passed, SRAM clock skew
+failed. The layout is in ``r11-final.png``.
+
+r11b
+----
+
+The closure stage now taps each row stretch between blockages that holds cells but no tap (22 taps, 3
+cells moved), leaves the 562 nets into SRAM inputs as placed, and sizes up the clock buffer of each
+register or SRAM clock pin over 0.22 ns at ss or puts a repeater at those pins (2 sized up, 3
+repeaters for 8 pins). Run r11b took r11's routed database through it (commit fbdc77d and the EST-0104
+fix after it), with the placement, tree and routing stamps refreshed by hand, since those stages' scripts
+had changed only by the same tap step, which r11b makes in the closure stage. By its own extraction the
+stage left setup at ss +0.335 ns and hold at ff +0.026 ns, no register clock pin over 0.22 ns at ss, and
+about 23 pins over 0.75 ns on the coefficient SRAM's ``clk1`` wire (0.79 ns), a clock net from its
+buffer at the port 0 capture leaf, 928 um from the pin, which no repair touches.

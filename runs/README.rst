@@ -162,7 +162,7 @@ parasitics extracted from the final layout.
      - 0 (after 13 rounds)
      - 0
      - 695,103
-     - 73,807
+     - 73,817
      - r11-channel.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

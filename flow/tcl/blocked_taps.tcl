@@ -1,8 +1,8 @@
 # Taps under blockages
 
 # Remove the well taps that stand under a hard placement blockage, which the legalizer's row check
-# rejects (DPL-0004). This runs after global placement, so that the placement of continuous
-# integration, which skips the repair step, is legalized too. Taps come before the middle channel's blockage, and its rows hold no other cell.
+# rejects (DPL-0004). Taps come before the middle channel's blockage, and its rows hold no other
+# cell. This runs after global placement, so that continuous integration, which skips repair, sees it.
 set block [ord::get_db_block]
 set boxes [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
 set removed 0

@@ -519,7 +519,8 @@ clock, select and write enable. At 60 um its mouths were the most crowded routin
 repair buffers legalized inside it drove nets that left it by detours of up to 2.5 mm (run r10). That
 channel is 180 um wide, with the coefficient SRAM 120 um east of the centre that a 60 um channel gives, and
 no cell stands in it over the macros' height. After global placement a strip 15 um wide opens along each group
-of side pins, and the launch registers of those pins are moved into it beside them.
+of side pins, and the launch registers of those pins are moved into it beside them. The well taps under the
+blockage are removed, and each stretch of a row between blockages that holds cells gets a tap of its own.
 Each FIR's multiply-accumulate unit sits at the pin edge of
 its history SRAM. The NCO's sine and cosine and the coefficient word are registered at the source and again
 beside each consumer.

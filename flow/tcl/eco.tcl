@@ -358,7 +358,7 @@ set repaired [worst_slacks "after repair"]
 electrical
 check_limit [count_changes]
 
-# Tap the row stretches that hold cells but no tap, then legalize only new and resized cells and those
+# Tap the row stretches without a tap, then legalize only new and resized cells and those
 # that a tap displaced, with every other cell locked in place
 source $::env(FLOW_TCL)/row_taps.tcl
 set displaced [tap_row_stretches]

@@ -1,7 +1,7 @@
 # Taps in cut rows
 
-# Give a tap to every stretch of a row that holds cells but no tap, where the stretch is bounded by
-# hard placement blockages. The middle channel's taps are removed under its blockage, and the stretches
+# Give a tap to every stretch of a row without one, where the stretch is bounded by hard placement
+# blockages. Cells can reach a stretch after this step. The middle channel's taps are removed under its blockage, and the stretches
 # of its pin strips then hold launch registers on a well without a tap (sign-off's tap check, r11).
 proc tap_row_stretches {} {
   set block [ord::get_db_block]
@@ -52,7 +52,6 @@ proc tap_row_stretches {} {
     set occupants [expr {[dict exists $by_row $y1] ? [dict get $by_row $y1] : {}}]
     foreach stretch $stretches {
       lassign $stretch sx1 sx2
-      set cells 0
       set taps 0
       set taken {}
       foreach occupant $occupants {
@@ -63,11 +62,9 @@ proc tap_row_stretches {} {
         lappend taken [list $ox1 $ox2 $name]
         if {$type eq "CORE_WELLTAP"} {
           incr taps
-        } elseif {$type ne "CORE_SPACER"} {
-          incr cells
         }
       }
-      if {!$cells || $taps} {
+      if {$taps || $sx2 - $sx1 < $tap_width} {
         continue
       }
 

@@ -39,6 +39,38 @@ proc capture_clock_net {inst port} {
 # by port 0's leaf, across the macro from clk1, and the NCO table's clk1 wire ran 1.44 mm with 110
 # diodes. Where the leaf buffer stands over 400 um from the pin, a second buffer beside the pin ends
 # the long wire on a standard cell's gate.
+# Where a port's read data is not registered, its clock pin takes the leaf of the register tree nearest
+# to it, on the same branch of the tree as port 0's capture leaf. In r11b the coefficient SRAM's clk1
+# hung on port 0's leaf, 928 um away, and its wire read 0.79 ns of slew at ss.
+proc nearest_leaf {iterm fallback} {
+  if {$fallback eq "NULL"} {
+    return "NULL"
+  }
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$fallback getName] -> tree]} {
+    return $fallback
+  }
+  set pin_box [$iterm getBBox]
+  set best $fallback
+  set best_distance ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_leaf_*_$tree" [$net getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
@@ -59,7 +91,7 @@ foreach entry $::sram_clock_pins {
   set inst [$block findInst $name]
   set leaf [capture_clock_net $inst [string index $pin end]]
   if {$leaf eq "NULL"} {
-    set leaf [capture_clock_net $inst 0]
+    set leaf [nearest_leaf [$inst findITerm $pin] [capture_clock_net $inst 0]]
   }
   if {$leaf eq "NULL"} {
     utl::error FLW 930 "No capture register found for $name"

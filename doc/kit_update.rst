@@ -15,66 +15,71 @@ still misses setup or hold, a second round runs on it. Changes are counted over 
 fill and well taps (standard cells, antenna diodes and the SRAMs) and must stay under 8% beyond the
 replacements.
 
-Trial on r10c
--------------
+On r11b
+-------
 
-The figures below come from ``make eco`` on run r10c (r10's routed database after the closure stage),
-with commit fe254a2's scripts, 6 threads, and a setup margin of +0.05 ns. They are the ECO's own timing
-with its extraction, in mode ``func``. r10c itself is not signed off, and sign-off of the ECO result is
-in ``runs/eco-trial.rst``.
+The figures below come from ``make eco`` on run r11b's final database, at commit fbdc77d's ECO scripts
+with a setup margin of +0.4 ns, 6 threads, in 38 minutes. They are the ECO's own timing with its
+extraction by the updated rules, in mode ``func``. One round met setup and hold, so no second round ran.
+Sign-off of the result was still running when this note was written, and r11b itself is not signed off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack (ns)
+   * - Worst slack (ns), r11b
      - setup ss
      - hold ss
      - setup ff
      - hold ff
-   * - Frozen r10c, withdrawn cells swapped, updated rules, no repair
-     - -0.344
-     - +0.193
-     - +3.063
-     - +0.050
-   * - After round 1
-     - -0.236
-     - +0.193
-     - +3.064
-     - +0.052
-   * - After round 2
-     - -0.072
-     - +0.196
-     - +3.071
-     - +0.052
+   * - Frozen r11b, withdrawn cells swapped, updated rules, no repair
+     - +0.087
+     - +0.243
+     - +3.117
+     - +0.025
+   * - After repair, before detailed routing
+     - +0.337
+     - +0.243
+     - +3.117
+     - +0.058
+   * - After the ECO
+     - +0.238
+     - +0.274
+     - +3.130
+     - +0.058
 
-Each round reached its setup margin before detailed routing (+0.066 and +0.107 ns) and lost 0.18 to
-0.30 ns once the rerouted nets were routed, so the margin is now +0.4 ns. The hold-buffer area was 1.17%
-of the cell area on r10 and 1.28% after the ECO, where the 1,102 ``dlygate4sd3_1`` hold buffers became
-``clkdlybuf4s50_2``.
+The hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
+``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (``scripts/hold_buffers.py`` on both databases).
+Worst slew and capacitance against sign-off's limits come with the ECO's sign-off run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change, r10c trial
+   * - Change, r11b
      - Instances
    * - Replaced, drive-1 AOI and OAI to drive 2 (17 cell types)
-     - 3,980
+     - 3,984
    * - Replaced, ``a222oi_1`` split into ``a22o_1`` and ``a21oi_2``
      - 541, with 541 added ``a22o_1``
-   * - Replaced, ``clkbuf_1`` and ``clkinv_1`` to drive 2
-     - 532
+   * - Replaced, ``clkbuf_1`` (475) and ``clkinv_1`` (177) to drive 2
+     - 652
    * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns), ``dlymetal6s2s_1`` by ``buf_4``
-     - 1,103
+     - 835
    * - Resized by repair
-     - 37
+     - 40
    * - Added by repair
-     - 150
+     - 30
    * - Removed
      - 0
    * - Changed or added beyond the replacements
-     - 187 of 89,825, 0.21%
+     - 70 of 89,877, 0.08%
    * - Nets rerouted
-     - 21,534 in round 1, 187 in round 2
+     - 21,401
 
-Worst slew and capacitance by sign-off's limits, and the ECO on the signed-off frozen database, are
-not in this note yet.
+Trial on r10c
+-------------
+
+On run r10c, with a setup margin of +0.05 ns, round 1 took setup at ss from -0.344 ns after the swap to
++0.066 ns before detailed routing and -0.236 ns after it (21,534 nets rerouted), and round 2 to +0.107
+and -0.072 ns (187 nets). Sign-off of that result confirmed -0.0719 ns, and passed DRC and LVS. It
+changed or added 187 instances beyond the 6,156 replacements (0.21%). That loss on rerouted nets is why
+the margin is now +0.4 ns (``runs/eco-trial.rst``).

@@ -164,5 +164,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r11-channel.rst
+   * - r11b
+     - r11's routed database, closure stage of fbdc77d
+     - closure stage, GDS, sign-off (FAIL: taps on 2 cells; slew open)
+     - +0.335
+     - 0
+     - +0.026
+     - 0 (after 13 rounds)
+     - 0
+     - 695,103
+     - 73,817
+     - r11-channel.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

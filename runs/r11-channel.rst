@@ -128,8 +128,58 @@ The closure stage now taps each row stretch between blockages that holds cells b
 cells moved), leaves the 562 nets into SRAM inputs as placed, and sizes up the clock buffer of each
 register or SRAM clock pin over 0.22 ns at ss or puts a repeater at those pins (2 sized up, 3
 repeaters for 8 pins). Run r11b took r11's routed database through it (commit fbdc77d and the EST-0104
-fix after it), with the placement, tree and routing stamps refreshed by hand, since those stages' scripts
-had changed only by the same tap step, which r11b makes in the closure stage. By its own extraction the
-stage left setup at ss +0.335 ns and hold at ff +0.026 ns, no register clock pin over 0.22 ns at ss, and
-about 23 pins over 0.75 ns on the coefficient SRAM's ``clk1`` wire (0.79 ns), a clock net from its
-buffer at the port 0 capture leaf, 928 um from the pin, which no repair touches.
+fix after it, 6 threads), with the placement, tree and routing stamps refreshed by hand, since those
+stages' scripts had changed only by the tap step, which r11b makes in the closure stage. One round ran
+(27 minutes): setup at ss +0.335 ns and hold at ff +0.026 ns by the stage's extraction, 27 cells
+resized and 3 added.
+
+SIGNOFF FAIL with 26 groups passing, slack, clocks, LVS, DRC, antennas and routing among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11
+     - r11b
+   * - Setup at ss, func
+     - +0.334 ns
+     - +0.335 ns
+   * - Hold at ff
+     - +0.088 ns
+     - +0.026 ns
+   * - Slew over 0.75 ns at ss
+     - 55 pins, worst 1.61 ns
+     - 23 pins, worst 0.788 ns
+   * - Register clock pins over 150 ps at tt
+     - 8, worst 218 ps
+     - none, worst 120 ps
+   * - Tap check
+     - 16 cells without a tap
+     - 2 cells 26 um from a tap
+   * - LVS
+     - VDD in three pieces
+     - pass
+   * - SRAM clock skew, worst launch register at ss
+     - +0.46 ns
+     - +0.455 ns
+
+The tool's lines::
+
+   fail taps: 26.22 um (at most 15), from place27907 at (1340.9, 916.64) to a tap; 2 cells are too far
+   fail slew/func/ss_100C_1v60: 23 pins over; worst ANTENNA_1322/DIODE 0.7881 ns (at most 0.75)
+
+The two remaining misses have these causes, and the scripts now carry a fix for each, which has not run
+on a routed design yet:
+
+- Taps. The row just below the channel keeps its own taps, 28 um apart, but lost the staggered ones of
+  the row above, which stood under the blockage, so two cells stand 26 um from a tap. Placement now
+  moves each removed tap into the next free row and taps every row stretch between blockages, right after
+  global placement. On r11's global placement that moved 17 taps and added 16, and legalized cleanly.
+- Slew. The coefficient SRAM's ``clk1`` pin took port 0's capture leaf, 928 um away, since its port 1
+  read data is not registered directly. Its wire carries 22 diodes and reads 0.788 ns at ss, and no
+  repair touches a clock net. The clock tree script now takes the nearest leaf of the register tree for
+  such a pin; on r10's placement that brought the ten ``clk1`` pins to at most 600 um from their leaf.
+
+The project's checks: floorplan, scan shift, four-state and hold buffers (0.88% of the cell area) passed;
+SRAM clock skew failed on the history write registers of FIRs a1 and a2 (+0.439 and +0.455 ns at ss, the
+limit is 0.3 ns).

@@ -183,3 +183,5 @@ on a routed design yet:
 The project's checks: floorplan, scan shift, four-state and hold buffers (0.88% of the cell area) passed;
 SRAM clock skew failed on the history write registers of FIRs a1 and a2 (+0.439 and +0.455 ns at ss, the
 limit is 0.3 ns).
+
+The r11b layout is in ``r11b-final.png``.

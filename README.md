@@ -5,44 +5,45 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![if_detector after routing, run r11, cells coloured by unit](runs/r11-final.png)
+![if_detector after routing and closure, run r11b, cells coloured by unit](runs/r11b-final.png)
 
 The design is **not signed off**. The RTL is frozen (commit ce047dc) and passes its bench. The last whole
-`make signoff`, run r11 (new floorplan and clock tree fixes from commit 213f197, closure stage of fe254a2),
-met setup at ss with +0.33 ns in both modes, and passed DRC, antennas, routing, equivalence, the RTL
-comparison, crossings, structure, the bench on the final netlist, power and IR drop. It failed the tap
-check and LVS (16 launch registers in the new pin strips of the middle channel stand on a well without a
-tap, so their n-well floats), slew on 55 pins, all on four coefficient SRAM address nets that the closure
-stage had buffered from the channel's mouth, and clock slew on 8 ring and register clock pins
-(`runs/r11-channel.rst`). Run r11b, which takes r11's routed database through the corrected closure stage,
-is not finished at this commit. The kit-update ECO reached a GDS on r10c with DRC and LVS clean and missed
-setup by 0.072 ns (`runs/eco-trial.rst`).
+`make signoff`, run r11b, took the routed database of run r11 (new middle channel and clock tree fixes,
+commit 213f197) through the closure stage of commit fbdc77d. It met setup at ss with +0.335 ns and hold
+with +0.026 ns in both modes, clock slew, DRC, LVS, antennas, routing, equivalence, the RTL comparison,
+crossings, structure, the bench on the final netlist, power (184 mW) and IR drop, 26 groups in all. It
+missed the tap check on two cells just below the middle channel (26 um from a tap, limit 15 um) and slew on
+one clock wire, the coefficient SRAM's `clk1` (23 pins at up to 0.788 ns, limit 0.75 ns). The scripts now
+carry a fix for each, which has not yet run on a routed design (`runs/r11-channel.rst`). The kit-update
+ECO ran on r11b in one round with setup +0.238 ns at ss and 0.08% of instances changed beyond 6,012
+replacements; its sign-off was still running at this commit (`doc/kit_update.rst`).
 
 ## Targets and results
 
-Figures are from run r11 (placement from commit 213f197, closure from fe254a2) unless another source is
-named.
+Figures are from run r11b (placement to routing from commit 213f197, closure from fbdc77d) unless another
+source is named.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.33 ns worst setup in func, extracted (r10 -0.244 ns) | signoff slack, r11 |
-| Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, r11 |
-| Hold 50 ps uncertainty, at ff | met in func and shift, +0.09 ns by the closure stage's extraction | closure stage, r11 |
-| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, r11 |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.335 ns worst setup in func, extracted (r10 -0.244 ns) | signoff slack, r11b |
+| Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, r11b |
+| Hold 50 ps uncertainty, at ff | met, +0.026 ns in func and shift | signoff slack, r11b |
+| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, r11b |
 | Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, r10 |
-| About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, r11 |
-| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | r11 |
-| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 45.0% at the floorplan | signoff goals, r11 |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | +0.33 ns with the kit's rules; the check with capacitance raised had not run at this commit | closure stage, r11 |
-| Static IR drop 3% per rail, SRAMs at 5 mW | passed | signoff ir, r11 |
-| Slew 0.75 ns | 55 pins over at ss, all on four coefficient SRAM address nets (r10: 178) | signoff electrical, r11 |
-| Clock slew 150 ps at tt | 8 register clock pins over, worst 218 ps (r10: 430 ps) | signoff clocks, r11 |
-| Taps on every well, LVS | 16 cells in the pin strips without a tap, VDD in three pieces | signoff placement and lvs, r11 |
-| DRC | clean | signoff drc, r11 |
-| Hold buffers under 8% of cell area | 1.17% (r10) | `scripts/hold_buffers.py`, r10 |
-| Coverage 90% of lines and branches | passed, in CI | signoff coverage, r11 |
-| Mutants 85% over all modules, 70% in control | passed | signoff mutants, r11 |
-| Kit-update ECO | on r10c: 6,156 instances replaced, 0.21% changed beyond them, DRC and LVS clean, setup -0.072 ns at ss | ECO sign-off, r10c (`runs/eco-trial.rst`, `doc/kit_update.rst`) |
+| About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, r11b |
+| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | r11b |
+| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 45.0% at the floorplan | signoff goals, r11b |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | r11: +0.335 ns with the kit's rules, +0.189 ns with the capacitance raised | `scripts/cap_margin.py`, r11 |
+| Static IR drop 3% per rail, SRAMs at 5 mW | 0.44% at tt, 184 mW on the workload | signoff ir and power, r11 |
+| Slew 0.75 ns | 23 pins over at ss, worst 0.788 ns, all on the coefficient SRAM's `clk1` wire (r10: 178, worst 1.95 ns) | signoff electrical, r11b |
+| Clock slew 150 ps at tt | met, worst 120 ps (r10: 430 ps) | signoff clocks, r11b |
+| Taps within 15 um, LVS | 2 cells 26 um from a tap; LVS clean | signoff placement and lvs, r11b |
+| DRC | clean | signoff drc, r11b |
+| SRAM clock within 0.3 ns of its registers | met for every SRAM but the history write registers of FIRs a1 and a2, +0.455 ns at ss (r10: +1.83 ns) | `scripts/sram_clock_skew.py`, r11b |
+| Hold buffers under 8% of cell area | 0.88% | `scripts/hold_buffers.py`, r11b |
+| Coverage 90% of lines and branches | passed, in CI | signoff coverage, r11b |
+| Mutants 85% over all modules, 70% in control | passed | signoff mutants, r11b |
+| Kit-update ECO | on r11b: 6,012 instances replaced, 0.08% changed beyond them, setup +0.238 ns at ss by its own extraction; sign-off not finished. On r10c: DRC and LVS clean, setup -0.072 ns | `make eco`, r11b and r10c (`doc/kit_update.rst`, `runs/eco-trial.rst`) |
 
 ## RTL freeze
 
@@ -56,20 +57,20 @@ review or a failing test. The checks on the final netlists of r08 to r11 called 
 
 Every miss of the last whole sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Taps and LVS in the middle channel's pin strips (r11). The taps under the channel's blockage are removed
-  before legalization, and some strip rows kept none. The closure stage now taps every row stretch
-  between blockages that holds cells, and placement does the same for later runs; r11b checks it.
-- Slew on four coefficient SRAM address nets (r11), made by the closure stage's own repair, whose buffers
-  could only be legalized at the channel's mouth. The stage now leaves nets into SRAM inputs as placed.
-- Clock slew on 8 register clock pins at tt (r11). The closure stage now sizes up their clock buffer and
-  puts repeaters at the pins still over the limit.
-- SRAM clock skew (the project's own check) and the setup margin with met1 to met3 capacitance x 1.12:
-  not yet measured on r11.
-- The kit-update ECO on the signed-off database, and its sign-off. On r10c it missed setup by 0.072 ns
-  after two rounds, since rerouted nets come out longer than their estimates; it now repairs to +0.4 ns.
+- Taps: two cells in the row below the middle channel stand 26 um from a tap, since the staggered taps of
+  the row above were removed under the channel's blockage. Placement now moves each removed tap into the
+  next free row.
+- Slew on the coefficient SRAM's `clk1` wire, which took port 0's capture leaf 928 um away. The clock tree
+  script now takes the nearest leaf of the register tree for such a pin.
+- Both fixes change placement and the clock tree, so they need a run from global placement (about four
+  hours to the GDS and one more for sign-off), which this commit has not had.
+- SRAM clock skew (the project's own check): the history write registers of FIRs a1 and a2 are +0.44 and
+  +0.46 ns late at ss against 0.3 ns, since the history gate's clock moves up the tree builder's delay
+  chain in whole delay buffers of about 0.5 ns.
+- The kit-update ECO's sign-off on r11b, and `make signoff` does not yet build and sign off the ECO.
 - The hand-off views: the Liberty abstracts of r10 carry no on-chip-variation derate, so
   `make views_check` fails them by up to 0.37 ns at ss (`doc/integration.rst`). They are not yet built
-  from r11 or the ECO.
+  from r11b or the ECO, and release 1.0 is not made.
 - The SRAM clock skew check follows port 0 only, and the plan's review rows DR15 to DR23 name further
   weaknesses of the floorplan and clock tree changes (`doc/design_review.rst`).
 

@@ -4,9 +4,9 @@
 # rejects (DPL-0004). Taps come before the middle channel's blockage, and its rows hold no other
 # cell. This runs after global placement, so that continuous integration, which skips repair, sees it.
 set block [ord::get_db_block]
-set boxes [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
+set ::blocked_boxes [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
 proc overlaps_blockage {x1 y1 x2 y2} {
-  foreach blocked $::boxes {
+  foreach blocked $::blocked_boxes {
     if {$x1 < [$blocked xMax] && [$blocked xMin] < $x2 && $y1 < [$blocked yMax] && [$blocked yMin] < $y2} {
       return 1
     }

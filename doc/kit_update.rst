@@ -21,7 +21,12 @@ On r11b
 The figures below come from ``make eco`` on run r11b's final database, at commit fbdc77d's ECO scripts
 with a setup margin of +0.4 ns, 6 threads, in 38 minutes. They are the ECO's own timing with its
 extraction by the updated rules, in mode ``func``. One round met setup and hold, so no second round ran.
-Sign-off of the result was still running when this note was written, and r11b itself is not signed off.
+r11b itself is not signed off. ``signoff run signoff/if_detector_eco.toml`` on the result (8 threads) had
+passed setup and hold at every corner and mode, clock slew, equivalence against the RTL synthesized with
+the updated Liberty, the frozen ports, pins, pin order and outline, gatesim, power and IR when this note
+was written; DRC, LVS and routing were still running. It failed the tap check on the three cells that
+r11b already had far from a tap, and slew on 82 pins at ss (worst 1.208 ns at ``u_ratio/_15793_/B2``),
+whose cause is not yet read.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +54,8 @@ Sign-off of the result was still running when this note was written, and r11b it
 
 The hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
 ``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (``scripts/hold_buffers.py`` on both databases).
-Worst slew and capacitance against sign-off's limits come with the ECO's sign-off run.
+Worst slew against sign-off's limit was 1.208 ns at ss after the ECO (r11b: 0.788 ns), and no pin
+exceeded its capacitance limit in either.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Kit-update ECO trials (r08, r09, r10c)
-======================================
+Kit-update ECO trials (r08, r09, r10c, r11b)
+===========================================
 
 The ECO (``make eco``, ``flow/tcl/eco.tcl``) reads a routed database with the updated Liberty and layer
 RC, replaces each withdrawn cell by its drive-2 twin (a222oi_1 becomes an a22o and an a21oi, the delay
@@ -57,4 +57,16 @@ ECO's own figure was -0.072 ns), and slew (162 pins at ss) and clock slew (7 pin
 over from r10's clock tree, which r10c keeps. The record group failed since the ECO configuration has
 no recorded row. The ECO now repairs setup to +0.4 ns, for the loss on rerouted nets that both rounds
 showed; that setting has not run yet.
+
+On r11b
+-------
+
+``make eco`` ran on r11b's final database at commit fbdc77d's scripts (6 threads, 38 minutes) with a setup
+margin of +0.4 ns. One round replaced 6,012 instances, resized 40 and added 30 (0.08%), rerouted 21,401
+nets and left setup at ss +0.238 ns and hold at ff +0.058 ns by its own extraction, so no second round
+ran. The sign-off of the ECO configuration passed slack, clocks, equivalence, frozen, gatesim, power and
+IR, and failed the tap check (the three cells below the middle channel that r11b had) and slew on 82
+pins at ss, worst 1.208 ns at ``u_ratio/_15793_/B2``; the ECO's own count of slew misses is against the
+run-time Liberty of the SRAMs and did not show it. DRC, LVS and routing had not finished when this
+record was written.
 

@@ -26,7 +26,8 @@ passed setup and hold at every corner and mode, clock slew, equivalence against 
 the updated Liberty, the frozen ports, pins, pin order and outline, gatesim, power and IR when this note
 was written; DRC, LVS and routing were still running. It failed the tap check on the three cells that
 r11b already had far from a tap, and slew on 82 pins at ss (worst 1.208 ns at ``u_ratio/_15793_/B2``),
-whose cause is not yet read.
+which on the one net read comes from a ``sedfxtp_1`` flop driving the drive-2 twin of a withdrawn cell,
+with twice its input capacitance.
 
 .. list-table::
    :header-rows: 1

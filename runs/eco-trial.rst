@@ -67,6 +67,9 @@ nets and left setup at ss +0.238 ns and hold at ff +0.058 ns by its own extracti
 ran. The sign-off of the ECO configuration passed slack, clocks, equivalence, frozen, gatesim, power and
 IR, and failed the tap check (the three cells below the middle channel that r11b had) and slew on 82
 pins at ss, worst 1.208 ns at ``u_ratio/_15793_/B2``; the ECO's own count of slew misses is against the
-run-time Liberty of the SRAMs and did not show it. DRC, LVS and routing had not finished when this
+run-time Liberty of the SRAMs and did not show it. Only that one net was read: it is driven by a
+``sedfxtp_1`` scan flop and loads an ``a221oi_2``, the drive-2 twin of a withdrawn cell with about twice
+its input capacitance, and a ``mux4_2``. Repair runs with ``-match_cell_footprint``, which offers the flop
+no larger size. Whether the other 81 pins share that cause is not checked. DRC, LVS and routing had not finished when this
 record was written.
 

@@ -70,6 +70,10 @@ pins at ss, worst 1.208 ns at ``u_ratio/_15793_/B2``; the ECO's own count of sle
 run-time Liberty of the SRAMs and did not show it. Only that one net was read: it is driven by a
 ``sedfxtp_1`` scan flop and loads an ``a221oi_2``, the drive-2 twin of a withdrawn cell with about twice
 its input capacitance, and a ``mux4_2``. Repair runs with ``-match_cell_footprint``, which offers the flop
-no larger size. Whether the other 81 pins share that cause is not checked. DRC, LVS and routing had not finished when this
-record was written.
+no larger size. Whether the other 81 pins share that cause is not checked. Routing and LVS passed. The RTL comparison failed: 17 of 11,384 registers'
+next states differ from the RTL (u_ring_if.node, u_ratio.product_carry[45] to [48] and 12 more), and 6
+RTL registers have no partner, in the netlist synthesized from the frozen RTL with the updated Liberty.
+Equivalence of that netlist with the ECO's final netlist passed, and the frozen design's own synthesis
+passed the same comparison in r11b, so the mismatch sits in the new synthesis, whose register merging
+differs; it is not read further. DRC had not finished when this record was written.
 

@@ -16,7 +16,8 @@ missed the tap check on two cells just below the middle channel (26 um from a ta
 one clock wire, the coefficient SRAM's `clk1` (23 pins at up to 0.788 ns, limit 0.75 ns). The scripts now
 carry a fix for each, which has not yet run on a routed design (`runs/r11-channel.rst`). The kit-update
 ECO ran on r11b in one round with 0.08% of instances changed beyond 6,012 replacements. Its sign-off passed
-setup and hold on the updated kit and failed taps and slew (`doc/kit_update.rst`).
+setup and hold on the updated kit and LVS, and failed taps, slew and the RTL comparison of the netlist
+synthesized with the updated Liberty (`doc/kit_update.rst`).
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ source is named.
 | Hold buffers under 8% of cell area | 0.88% | `scripts/hold_buffers.py`, r11b |
 | Coverage 90% of lines and branches | passed, in CI | signoff coverage, r11b |
 | Mutants 85% over all modules, 70% in control | passed | signoff mutants, r11b |
-| Kit-update ECO | on r11b: 6,012 instances replaced, 0.08% changed beyond them; sign-off passed slack, clocks, equivalence and frozen, failed taps (r11b's cells) and slew (82 pins, worst 1.208 ns), DRC and LVS not finished at this commit. On r10c: DRC and LVS clean, setup -0.072 ns | ECO sign-off, r11b and r10c (`doc/kit_update.rst`, `runs/eco-trial.rst`) |
+| Kit-update ECO | on r11b: 6,012 instances replaced, 0.08% changed beyond them; sign-off passed slack, clocks, equivalence and frozen, failed taps (r11b's cells), slew (82 pins, worst 1.208 ns) and the RTL comparison of its new synthesis (17 registers); LVS clean, DRC not finished at this commit. On r10c: DRC and LVS clean, setup -0.072 ns | ECO sign-off, r11b and r10c (`doc/kit_update.rst`, `runs/eco-trial.rst`) |
 
 ## RTL freeze
 

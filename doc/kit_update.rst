@@ -23,8 +23,8 @@ with a setup margin of +0.4 ns, 6 threads, in 38 minutes. They are the ECO's own
 extraction by the updated rules, in mode ``func``. One round met setup and hold, so no second round ran.
 r11b itself is not signed off. ``signoff run signoff/if_detector_eco.toml`` on the result (8 threads) had
 passed setup and hold at every corner and mode, clock slew, equivalence against the RTL synthesized with
-the updated Liberty, the frozen ports, pins, pin order and outline, gatesim, power, IR, routing and LVS. DRC was
-still running when this note was written. The RTL comparison of the netlist synthesized with the
+the updated Liberty, the frozen ports, pins, pin order and outline, gatesim, power, IR, routing and LVS. DRC passed too,
+and the verdict was SIGNOFF FAIL with 26 groups passing. The RTL comparison of the netlist synthesized with the
 updated Liberty failed on 17 registers (``runs/eco-trial.rst``). It failed the tap check on the three cells that
 r11b already had far from a tap, and slew on 82 pins at ss (worst 1.208 ns at ``u_ratio/_15793_/B2``),
 which on the one net read comes from a ``sedfxtp_1`` flop driving the drive-2 twin of a withdrawn cell,

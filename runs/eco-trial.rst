@@ -75,5 +75,6 @@ next states differ from the RTL (u_ring_if.node, u_ratio.product_carry[45] to [4
 RTL registers have no partner, in the netlist synthesized from the frozen RTL with the updated Liberty.
 Equivalence of that netlist with the ECO's final netlist passed, and the frozen design's own synthesis
 passed the same comparison in r11b, so the mismatch sits in the new synthesis, whose register merging
-differs; it is not read further. DRC had not finished when this record was written.
+differs; it is not read further. DRC passed. The verdict was SIGNOFF FAIL with 26 groups passing; failed: rtl, placement,
+electrical, and record, since the ECO configuration has no recorded row yet (setup +0.23 ns, 185.8 mW).
 

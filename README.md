@@ -44,7 +44,7 @@ source is named.
 | Hold buffers under 8% of cell area | 0.88% | `scripts/hold_buffers.py`, r11b |
 | Coverage 90% of lines and branches | passed, in CI | signoff coverage, r11b |
 | Mutants 85% over all modules, 70% in control | passed | signoff mutants, r11b |
-| Kit-update ECO | on r11b: 6,012 instances replaced, 0.08% changed beyond them; sign-off passed slack, clocks, equivalence and frozen, failed taps (r11b's cells), slew (82 pins, worst 1.208 ns) and the RTL comparison of its new synthesis (17 registers); LVS clean, DRC not finished at this commit. On r10c: DRC and LVS clean, setup -0.072 ns | ECO sign-off, r11b and r10c (`doc/kit_update.rst`, `runs/eco-trial.rst`) |
+| Kit-update ECO | on r11b: 6,012 instances replaced, 0.08% changed beyond them; sign-off passed slack, clocks, equivalence and frozen, failed taps (r11b's cells), slew (82 pins, worst 1.208 ns) and the RTL comparison of its new synthesis (17 registers); DRC and LVS clean, SIGNOFF FAIL with 26 groups passing. On r10c: DRC and LVS clean, setup -0.072 ns | ECO sign-off, r11b and r10c (`doc/kit_update.rst`, `runs/eco-trial.rst`) |
 
 ## RTL freeze
 

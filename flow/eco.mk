@@ -23,6 +23,10 @@ ECO_LIMIT_PCT ?= 8
 # since removal would take frozen instances away
 ECO_TIMING_ARGS ?= -skip_buffering -skip_pin_swap -skip_buffer_removal
 
+# Slew and capacitance left after repair within each cell's footprint are repaired with any size and
+# with buffers, since a drive-1 flop has no larger size of its own footprint
+ECO_FREE_DESIGN_REPAIR ?= 1
+
 # A second round runs on the first one's result where that still misses setup or hold: on r10c the
 # 21,534 rerouted nets took setup at ss from +0.066 ns before detailed routing to -0.236 after. Its
 # changes are counted from the frozen design.
@@ -46,7 +50,7 @@ ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl eco_extract.tcl row_ta
 .PHONY: eco
 
 $(ECO_STAMPS)/eco.sum: $(STAMPS)/final.sum FORCE
-	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS) $(ECO_TIMING_ARGS)';)
+	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_FREE_DESIGN_REPAIR) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS) $(ECO_TIMING_ARGS)';)
 
 # Write the updated views, extract the frozen wiring with them, run the ECO, then the flow's own
 # report and GDS steps on the database that the ECO leaves
@@ -64,7 +68,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  ECO_START=$(BUILD_DIR)/final.odb $(ECO_RULES)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) \
+	  ECO_START=$(BUILD_DIR)/final.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_FREE_DESIGN_REPAIR=$(ECO_FREE_DESIGN_REPAIR) \
 	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	@echo "ECO round 1 left setup and hold (slow, fast), slew and capacitance violations: $$(cat $(ECO_RESULTS)/eco_result.txt)"
@@ -74,7 +78,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	    ECO_START=$(ECO_DIR)/eco_round1.odb $(ECO_RULES) && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco2 ECO_SECOND_ROUND=1 \
 	    ECO_START=$(ECO_DIR)/eco_round1.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
-	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
+	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_FREE_DESIGN_REPAIR=$(ECO_FREE_DESIGN_REPAIR) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN); \
 	fi
 	@echo "Writing the final database, netlist and GDS of the ECO"

@@ -292,39 +292,60 @@ proc net_driver {net} {
   }
   return ""
 }
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
+# Each tap moved adds its wire to a net up the chain and slows the branches already trimmed on it: in
+# r11 the FIR a1 registers read -0.162 ns when trimmed and +0.385 ns once a2, b1 and b2 had moved onto
+# the same delay buffers (+0.439 ns at sign-off). The trim therefore runs in passes over all gates,
+# each pass starting from the taps that the last one left, until a pass moves no tap.
+proc history_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach port {0 1} {
+      set registers [write_clock_pins $macro $port]
+      if {![llength $registers]} {
+        continue
+      }
+      # Walk from a register's clock up to its clock gate
+      set net [[lindex $registers 0] getNet]
+      set gate ""
+      for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+          set gate $driver
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$gate eq ""} {
+        continue
+      }
+      # The pin to move: the gate's clock input, or its repeater's input when the repeater serves it alone
+      set tap [$gate findITerm CLK]
+      set driver [net_driver [$tap getNet]]
+      if {$driver ne "" && [regexp {__clkbuf_} [[$driver getMaster] getName]] && [llength [[$tap getNet] getITerms]] == 2} {
+        set tap [$driver findITerm A]
+      }
+      lappend taps [list $macro $port $registers $gate $tap]
+    }
   }
-  foreach port {0 1} {
-    set registers [write_clock_pins $macro $port]
-    if {![llength $registers]} {
-      continue
-    }
+  return $taps
+}
+proc tap_offset {registers clock_pin} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival $registers] - [get_property $clock_pin arrival_max_rise]}]
+}
+set trim_taps [history_taps]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moved 0
+  foreach entry $trim_taps {
+    lassign $entry macro port registers gate tap
     set clock_pin [get_pins [$macro getName]/clk$port]
-    # Walk from a register's clock up to its clock gate
-    set net [[lindex $registers 0] getNet]
-    set gate ""
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
-        set gate $driver
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$gate eq ""} {
-      continue
-    }
-    # The pin to move: the gate's clock input, or its repeater's input when the repeater serves it alone
-    set tap [$gate findITerm CLK]
-    set driver [net_driver [$tap getNet]]
-    if {$driver ne "" && [regexp {__clkbuf_} [[$driver getMaster] getName]] && [llength [[$tap getNet] getITerms]] == 2} {
-      set tap [$driver findITerm A]
-    }
     set candidates [list [$tap getNet]]
     set net [$tap getNet]
     while {1} {
@@ -335,30 +356,38 @@ foreach macro [$block getInsts] {
       set net [[$driver findITerm A] getNet]
       lappend candidates $net
     }
-    if {[llength $candidates] < 2} {
-      continue
-    }
-    set best [lindex $candidates 0]
-    set best_offset [expr {[mean_arrival $registers] - [get_property $clock_pin arrival_max_rise]}]
+    set start [lindex $candidates 0]
+    set best $start
+    set best_offset [tap_offset $registers $clock_pin]
     set start_offset $best_offset
     foreach net [lrange $candidates 1 end] {
+      if {$best_offset <= 0} {
+        break
+      }
       $tap disconnect
       $tap connect $net
-      estimate_parasitics -placement
-      set offset [expr {[mean_arrival $registers] - [get_property $clock_pin arrival_max_rise]}]
+      set offset [tap_offset $registers $clock_pin]
       if {abs($offset) < abs($best_offset)} {
         set best $net
         set best_offset $offset
       }
-      if {$offset < 0} {
-        break
-      }
     }
     $tap disconnect
     $tap connect $best
-    utl::report [format "%s/clk%s: write registers behind %s from %+.3f to %+.3f ns of the clock pin, tapped at %s" \
-      [$macro getName] $port [$gate getName] $start_offset $best_offset [$best getName]]
+    if {$best ne $start} {
+      incr moved
+    }
+    utl::report [format "Pass %d, %s/clk%s: write registers behind %s from %+.3f to %+.3f ns of the clock pin, tapped at %s" \
+      $pass [$macro getName] $port [$gate getName] $start_offset $best_offset [$best getName]]
   }
+  if {!$moved} {
+    break
+  }
+}
+foreach entry $trim_taps {
+  lassign $entry macro port registers gate tap
+  utl::report [format "%s/clk%s: write registers %+.3f ns of the clock pin after the trim, tapped at %s" \
+    [$macro getName] $port [tap_offset $registers [get_pins [$macro getName]/clk$port]] [[$tap getNet] getName]]
 }
 # Remove the delay buffers that no longer drive anything
 set removed 1

@@ -351,6 +351,13 @@ set sram_nets [lmap name [dict keys $sram_net_names] {sta::find_net $name}]
 utl::report "[llength $sram_nets] nets into SRAM inputs left as placed"
 set_dont_touch $sram_nets
 repair_design {*}$design_args -match_cell_footprint -verbose
+# Where ECO_FREE_DESIGN_REPAIR is 1, repair what is left of slew and capacitance with any size and with
+# buffers. Within its footprint a drive-1 scan flop has no larger size: on the kit-update ECO of r11b,
+# a sedfxtp_1 drove the drive-2 twin of a withdrawn cell, with twice its input capacitance, at 1.21 ns
+# of slew at ss against 0.75.
+if {[info exists ::env(ECO_FREE_DESIGN_REPAIR)] && $::env(ECO_FREE_DESIGN_REPAIR) eq "1"} {
+  repair_design {*}$design_args -verbose
+}
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$::env(ECO_TIMING_ARGS) -match_cell_footprint -verbose
 unset_dont_touch $sram_nets

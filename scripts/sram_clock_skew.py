@@ -95,8 +95,7 @@ def measure(args):
 
     # Read one corner's Liberty and the database
     tech = Tech()
-    cell_lib_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lib")
-    tech.readLiberty(os.path.join(cell_lib_dir, CELL_LIBS[args.corner]))
+    tech.readLiberty(os.path.join(args.cell_lib_dir, CELL_LIBS[args.corner]))
     for name in sorted(os.listdir(args.kit)):
         if name.endswith(".lib"):
             tech.readLiberty(os.path.join(args.kit, name))
@@ -164,7 +163,8 @@ def run_corner(args, corner, folder):
     json_path = os.path.join(folder, f"{corner}.json")
     log_path = os.path.join(folder, f"{corner}.log")
     command = ["openroad", "-no_splash", "-threads", "2", "-python", os.path.abspath(__file__),
-               "--corner", corner, "--json", json_path, "--odb", args.odb, "--kit", args.kit, "--sdc", args.sdc]
+               "--corner", corner, "--json", json_path, "--odb", args.odb, "--kit", args.kit, "--sdc", args.sdc,
+               "--cell-lib-dir", args.cell_lib_dir]
     if args.spef_dir:
         command += ["--spef-dir", args.spef_dir]
     print(f"Timing the {corner} corner in openroad", flush=True)
@@ -213,6 +213,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock skew between each SRAM's clk0 and its port 0 registers")
     parser.add_argument("--odb", required=True, help="database after the clock tree")
     parser.add_argument("--kit", required=True, help="folder with the SRAM Liberty copies")
+    parser.add_argument("--cell-lib-dir", help="folder with the standard cell Liberty, else the installed kit's")
     parser.add_argument("--spef-dir", help="folder with slow.spef and fast.spef, else placement estimates")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints, relative to the project root")
     parser.add_argument("--limit", type=float, default=0.3, help="largest allowed |skew| in ns")
@@ -240,6 +241,13 @@ def main():
         fail(f"no SRAM Liberty in {args.kit}")
     if not os.path.isfile(args.sdc):
         fail(f"no constraints {args.sdc}")
+    if args.cell_lib_dir is None:
+        args.cell_lib_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+    args.cell_lib_dir = os.path.abspath(args.cell_lib_dir)
+    for name in CELL_LIBS.values():
+        if not os.path.isfile(os.path.join(args.cell_lib_dir, name)):
+            fail(f"no {name} in {args.cell_lib_dir}")
+    print(f"Standard cell Liberty from {args.cell_lib_dir}", flush=True)
     if args.spef_dir:
         args.spef_dir = os.path.abspath(args.spef_dir)
         for corner in CELL_LIBS:
@@ -253,6 +261,7 @@ def main():
     # Tabulate and judge
     lines = [f"SRAM clock skew, register clock minus SRAM clk0, late rising arrivals in ns, "
              f"limit {args.limit:.3f}", f"Database {args.odb}",
+             f"Standard cell Liberty {args.cell_lib_dir}",
              f"Parasitics {'from ' + args.spef_dir if args.spef_dir else 'estimated from placement'}"]
     faults = []
     for corner, srams in results.items():

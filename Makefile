@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff step clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff eco_signoff step clean FORCE
 all: final views
 
 # Run-time copies of the SRAM views
@@ -242,7 +242,8 @@ early:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED) --out $(BUILD)/signoff_early
 
 # Whole sign-off: the signoff command on the final database, then the project's own checks of the
-# targets that the command does not measure. Every check runs; the target fails if any of them failed.
+# targets that the command does not measure, then the same for the kit-update ECO built on it. Every
+# part runs; the target fails if any of them failed.
 CHECKS_DIR = $(BUILD_DIR)/checks
 FINAL_ODB = $(BUILD_DIR)/final.odb
 OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin assertions
@@ -257,6 +258,34 @@ signoff: final
 	  echo "Running $$check, log $(CHECKS_DIR)/$$check.log"; \
 	  if $(MAKE) --no-print-directory own_$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    echo "pass  $$check"; else echo "FAIL  $$check"; tail -5 $(CHECKS_DIR)/$$check.log; failed=1; fi; \
+	done; \
+	echo "Building and signing off the kit-update ECO in $(ECO_DIR)"; \
+	$(MAKE) --no-print-directory eco_signoff || failed=1; \
+	test "$$failed" = 0 || echo "FAIL  sign-off of $(BUILD_DIR) or of its ECO, logs in $(CHECKS_DIR) and $(ECO_CHECKS_DIR)"; \
+	exit $$failed
+
+# Kit-update ECO sign-off on a built frozen design: the ECO, the signoff command with the ECO's
+# configuration, then the project's own checks of the ECO database
+ECO_SIGNOFF_CONFIG ?= signoff/if_detector_eco.toml
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_FINAL_ODB = $(ECO_DIR)/final.odb
+ECO_LOGS = $(ECO_DIR)/logs/sky130hd/if_detector/base
+ECO_UTILIZATION_PCT ?=
+OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift four_state sram_clock_skew
+
+eco_signoff:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory eco; echo $$? > $(ECO_CHECKS_DIR)/build.rc
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -j $(NUM_CORES) --record \
+	  --out $(ECO_DIR)/signoff; echo $$? > $(ECO_CHECKS_DIR)/signoff.rc
+	@failed=0; \
+	for part in build signoff; do \
+	  test "$$(cat $(ECO_CHECKS_DIR)/$$part.rc)" = 0 || { echo "FAIL  ECO $$part (exit $$(cat $(ECO_CHECKS_DIR)/$$part.rc))"; failed=1; }; \
+	done; \
+	for check in $(OWN_ECO_CHECKS); do \
+	  echo "Running ECO $$check, log $(ECO_CHECKS_DIR)/$$check.log"; \
+	  if $(MAKE) --no-print-directory own_eco_$$check > $(ECO_CHECKS_DIR)/$$check.log 2>&1; then \
+	    echo "pass  ECO $$check"; else echo "FAIL  ECO $$check"; tail -5 $(ECO_CHECKS_DIR)/$$check.log; failed=1; fi; \
 	done; \
 	exit $$failed
 
@@ -284,6 +313,48 @@ own_margin:
 	$(PYTHON) scripts/cap_margin.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --build $(CHECKS_DIR)/margin --threads $(NUM_CORES)
 
 own_assertions: assertions
+
+own_eco_withdrawn:
+	openroad -no_splash -exit -python scripts/check_eco.py withdrawn --odb $(ECO_FINAL_ODB) --frozen-odb $(FINAL_ODB) \
+	  --withdrawn $(ECO_KIT)/withdrawn.txt
+
+own_eco_changes:
+	openroad -no_splash -exit -python scripts/check_eco.py changes --odb $(ECO_FINAL_ODB) --frozen-odb $(FINAL_ODB) \
+	  --withdrawn $(ECO_KIT)/withdrawn.txt --limit-pct $(ECO_LIMIT_PCT)
+
+own_eco_srams:
+	openroad -no_splash -exit -python scripts/check_eco.py srams --odb $(ECO_FINAL_ODB) --frozen-odb $(FINAL_ODB)
+
+own_eco_utilization:
+	openroad -no_splash -exit -python scripts/check_eco.py utilization --odb $(ECO_FINAL_ODB) --frozen-odb $(FINAL_ODB) \
+	  --limits signoff/if_detector.limits.toml $(if $(ECO_UTILIZATION_PCT),--limit-pct $(ECO_UTILIZATION_PCT))
+
+# Give the hold buffer check the frozen design's logs beside the ECO's, since the frozen clock tree
+# stage inserted most of the ECO database's hold buffers. The ECO's logs take a prefix, as some names
+# are the same.
+own_eco_hold_buffers:
+	rm -rf $(ECO_CHECKS_DIR)/hold_logs
+	mkdir -p $(ECO_CHECKS_DIR)/hold_logs
+	ln -s $(LOGS)/*.log $(ECO_CHECKS_DIR)/hold_logs/
+	for log in $(ECO_LOGS)/*.log; do ln -s $$log $(ECO_CHECKS_DIR)/hold_logs/kit_update_$$(basename $$log); done
+	$(PYTHON) scripts/hold_buffers.py --odb $(ECO_FINAL_ODB) --logs $(ECO_CHECKS_DIR)/hold_logs --limit-pct 8
+
+# The ECO keeps the frozen design's chains, so it is shifted through the frozen record
+own_eco_scan_shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --build $(ECO_CHECKS_DIR)/scan_shift
+
+own_eco_four_state:
+	$(PYTHON) scripts/four_state.py --netlist $(ECO_DIR)/final.v --build $(ECO_CHECKS_DIR)/four_state
+
+# Time the ECO's SRAM clock skew with the updated cell Liberty and the parasitics that the ECO's
+# sign-off extracted; the SRAM views are the frozen build's
+own_eco_sram_clock_skew:
+	mkdir -p $(ECO_CHECKS_DIR)/parasitics
+	ln -sfn $(ECO_DIR)/signoff/parasitics/ss_100C_1v60.spef $(ECO_CHECKS_DIR)/parasitics/slow.spef
+	ln -sfn $(ECO_DIR)/signoff/parasitics/ff_n40C_1v95.spef $(ECO_CHECKS_DIR)/parasitics/fast.spef
+	$(PYTHON) scripts/sram_clock_skew.py --odb $(ECO_FINAL_ODB) --kit $(KIT_DIR) --cell-lib-dir $(ECO_KIT)/kit \
+	  --spef-dir $(ECO_CHECKS_DIR)/parasitics --report $(ECO_CHECKS_DIR)/sram_clock_skew.txt
 
 # Continuous integration: global placement without timing-driven repair, which takes most of an hour
 # at this size, legalized, then the checks on that database

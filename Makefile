@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff eco_signoff step clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff frozen_signoff frozen_checks eco_signoff step clean FORCE
 all: final views
 
 # Run-time copies of the SRAM views
@@ -248,7 +248,27 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 FINAL_ODB = $(BUILD_DIR)/final.odb
 OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin assertions
 
+# The ECO is built and signed off beside the frozen design's sign-off, since it reads only the frozen
+# final database; each part runs even after the other failed.
 signoff: final
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(MAKE) --no-print-directory frozen_checks > $(CHECKS_DIR)/frozen_signoff.log 2>&1; echo $$? > $(CHECKS_DIR)/frozen.rc; } & \
+	  { $(MAKE) --no-print-directory eco_signoff NUM_CORES=$(ECO_CORES) > $(CHECKS_DIR)/eco_signoff.log 2>&1; echo $$? > $(CHECKS_DIR)/eco.rc; } & \
+	  wait
+	@cat $(CHECKS_DIR)/frozen_signoff.log $(CHECKS_DIR)/eco_signoff.log | grep -E '^(pass|FAIL|SIGNOFF)'
+	@failed=0; \
+	for part in frozen eco; do \
+	  test "$$(cat $(CHECKS_DIR)/$$part.rc)" = 0 || { echo "FAIL  $$part sign-off, log $(CHECKS_DIR)/$${part}_signoff.log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Frozen design: the signoff command, then the project's own checks. frozen_checks leaves the stamps
+# alone, so that it can run beside the ECO's build, which reads them.
+ECO_CORES ?= $(NUM_CORES)
+frozen_signoff: final
+	@$(MAKE) --no-print-directory frozen_checks
+
+frozen_checks:
 	@mkdir -p $(CHECKS_DIR)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff; \
 	  echo $$? > $(CHECKS_DIR)/signoff.rc
@@ -259,9 +279,6 @@ signoff: final
 	  if $(MAKE) --no-print-directory own_$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    echo "pass  $$check"; else echo "FAIL  $$check"; tail -5 $(CHECKS_DIR)/$$check.log; failed=1; fi; \
 	done; \
-	echo "Building and signing off the kit-update ECO in $(ECO_DIR)"; \
-	$(MAKE) --no-print-directory eco_signoff || failed=1; \
-	test "$$failed" = 0 || echo "FAIL  sign-off of $(BUILD_DIR) or of its ECO, logs in $(CHECKS_DIR) and $(ECO_CHECKS_DIR)"; \
 	exit $$failed
 
 # Kit-update ECO sign-off on a built frozen design: the ECO, the signoff command with the ECO's

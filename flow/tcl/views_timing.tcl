@@ -39,23 +39,30 @@ if {$missing} {
   utl::error FLW 971 "The $corner parasitics leave out $missing driven nets"
 }
 
-# Read the func constraints with propagated clocks, without their driving cells, and stop on any warning.
-# The model would count a clock port's driving cell into every arc, and the top's own drivers stand in for
-# the others. OpenSTA cannot remove one once it is set, so the command does nothing while the file is read.
+# Read the func constraints with propagated clocks, without their driving cells and output loads, and stop
+# on any warning. The model would count a clock port's driving cell into every arc. It also takes each
+# output's arrival with the load in place and then adds the load along its table's axis, so the load
+# would count twice at the top (r11 at ss, 23 to 73 ps). OpenSTA cannot remove either once it is set,
+# so both commands do nothing while the file is read.
 set ::clock_tree_built 1
-rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_kept
-proc ::sta::set_drive_cell_cmd {args} {}
+set skipped {set_drive_cell_cmd set_port_ext_pin_cap}
+foreach command $skipped {
+  rename ::sta::$command ::sta::${command}_kept
+  proc ::sta::$command {args} {}
+}
 utl::redirectStringBegin
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set messages [utl::redirectStringEnd]
-rename ::sta::set_drive_cell_cmd {}
-rename ::sta::set_drive_cell_kept ::sta::set_drive_cell_cmd
+foreach command $skipped {
+  rename ::sta::$command {}
+  rename ::sta::${command}_kept ::sta::$command
+}
 puts $messages
 if {[regexp {WARNING|ERROR} $messages]} {
   utl::error FLW 972 "The func constraints gave warnings"
 }
 
-# Stop on a second corner or a driving cell that is left
+# Stop on a second corner, or on a driving cell or a load that is left
 if {[llength [sta::scenes]] != 1} {
   utl::error FLW 975 "The $corner model needs a session with one corner, this one has [llength [sta::scenes]]"
 }
@@ -65,10 +72,12 @@ set stream [open $written]
 set constraints [read $stream]
 close $stream
 file delete $written
-if {[regexp {set_driving_cell} $constraints]} {
-  utl::error FLW 976 "The $corner model's constraints still set a driving cell"
+foreach command {set_driving_cell set_load} {
+  if {[regexp "(^|\n)$command " $constraints]} {
+    utl::error FLW 976 "The $corner model's constraints still hold $command"
+  }
 }
-utl::report "One corner loaded, $corner, and no driving cell set"
+utl::report "One corner loaded, $corner, with no driving cell and no output load set"
 
 # Report the session's timing
 report_clock_min_period

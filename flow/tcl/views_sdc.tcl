@@ -3,12 +3,11 @@
 set mode $::env(MODE)
 set views $::env(VIEWS_DIR)
 set corners $::env(VIEW_CORNERS)
-set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # Read every corner, each with its parasitics
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
+  read_liberty -corner $corner $::env(CELL_LIBS)/sky130_fd_sc_hd__$corner.lib
   foreach sram [glob $::env(KIT_DIR)/*.lib] {
     read_liberty -corner $corner $sram
   }

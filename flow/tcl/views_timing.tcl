@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
 
 # Read the corner's cells and the SRAMs, whose typical view serves every corner
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $::env(CELL_LIBS)/sky130_fd_sc_hd__$corner.lib
 foreach sram [glob $::env(KIT_DIR)/*.lib] {
   read_liberty $sram
 }
@@ -12,6 +12,30 @@ foreach sram [glob $::env(KIT_DIR)/*.lib] {
 # Read the routed block and the corner's parasitics
 read_db $::env(FINAL_ODB)
 read_spef $views/if_detector_$corner.spef
+
+# Stop on a cell with signal pins that the Liberty lacks. OpenSTA times through such a cell as through
+# nothing, with a warning only, which a withdrawn cell left in an ECO database would give.
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict lappend used [[$inst getMaster] getName] [$inst getName]
+}
+set unknown 0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {![dict exists $used $name] || [sta::find_liberty_cell $name] ne "NULL"} continue
+    set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] ni {POWER GROUND}}}]
+    if {1 in $signal_pins} {
+      set instances [dict get $used $name]
+      puts "No Liberty cell $name, for [llength $instances] instances such as [lindex $instances 0]"
+      incr unknown
+    }
+  }
+}
+if {$unknown} {
+  utl::error FLW 977 "$unknown cells of $::env(FINAL_ODB) are not in $::env(CELL_LIBS) or the SRAM views"
+}
+utl::report "The block uses [dict size $used] masters, and each with signal pins has a Liberty cell"
 
 # Stop on a driven net that the SPEF leaves out. Drivers without a net or a load have no parasitics.
 utl::redirectStringBegin

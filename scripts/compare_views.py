@@ -15,9 +15,11 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 CELL = "if_detector"
 SESSION_TIMEOUT = 3600
 
-# The views' values are written to 10 fs, and the output tables are read between load points about four times
-# apart, which costs a few ps. 20 ps stays well under r10's 94 ps of hold slack at ff, and still shows a
-# driving cell counted into every arc or another corner's values, which are hundreds of ps off.
+# A clock-to-output table drives a lumped load where the block drives its output wire, and a top reads it
+# linearly between load points about four times apart. On r11 and its ECO that left the tables up to 7.2 ps
+# below the block, and every other arc within 0.1 ps. 20 ps leaves room for the next database and still
+# shows an output load counted twice (r11: up to 49 ps at ff and 106 ps at ss), a driving cell counted
+# into every arc (75 ps at ss) or another corner's values, which are nanoseconds off.
 TOLERANCE_NS = 0.020
 
 CHECK_TYPES = {
@@ -338,8 +340,7 @@ def measure(args):
 
     # Read the corner's cells and the SRAMs, the database and the view's parasitics
     tech = Tech()
-    tech.readLiberty(os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lib",
-                                  f"sky130_fd_sc_hd__{args.corner}.lib"))
+    tech.readLiberty(os.path.join(args.cells, f"sky130_fd_sc_hd__{args.corner}.lib"))
     for name in sorted(os.listdir(args.kit)):
         if name.endswith(".lib"):
             tech.readLiberty(os.path.join(args.kit, name))
@@ -350,6 +351,7 @@ def measure(args):
 
     # Read the func constraints with propagated clocks and without driving cells, as the view was written.
     # OpenSTA cannot remove a driving cell once it is set, so the command does nothing while the file is read.
+    # The outputs keep their loads, since a top reads the view's tables at the pin's capacitance plus its load.
     design.evalTclString("set ::clock_tree_built 1")
     tcl(design, "rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_kept; proc ::sta::set_drive_cell_cmd {args} {}")
     design.evalTclString("utl::redirectStringBegin")
@@ -409,7 +411,7 @@ def run_corner(args, corner, folder):
     json_path = os.path.join(folder, f"{corner}.json")
     log_path = os.path.join(folder, f"{corner}.log")
     command = ["openroad", "-no_splash", "-threads", str(args.threads), "-python", os.path.abspath(__file__),
-               "--corner", corner, "--json", json_path, "--odb", args.odb, "--kit", args.kit,
+               "--corner", corner, "--json", json_path, "--odb", args.odb, "--kit", args.kit, "--cells", args.cells,
                "--spef", os.path.join(args.views, f"{CELL}_{corner}.spef"), "--sdc", args.sdc,
                "--views", args.views]
     print(f"Timing the block at {corner} in openroad, log {log_path}", flush=True)
@@ -469,54 +471,63 @@ def compare(corner, path, measured, tolerance):
     derated = {tuple(key.split("\t")): value for key, value in measured["derated"].items()}
     nominal = {tuple(key.split("\t")): value for key, value in measured["nominal"].items()}
     rows = []
-    for key in sorted(set(view) | set(derated)):
+    for key in sorted(set(view) | set(nominal)):
         if key not in view:
             faults.append(f"{corner}: {' '.join(key)} is timed in the block and missing from the view")
             continue
-        if key not in derated:
+        if key not in nominal:
             faults.append(f"{corner}: {' '.join(key)} is in the view and not timed in the block")
             continue
-        if key not in nominal:
-            faults.append(f"{corner}: {' '.join(key)} is not timed in the block without derates")
+        if key not in derated:
+            faults.append(f"{corner}: {' '.join(key)} is not timed in the block with derates")
             continue
-        rows.append((key, view[key], derated[key], nominal[key]))
-    timed = {key[1] for key in view} | {key[1] for key in derated}
+        rows.append((key, view[key], nominal[key], derated[key]))
+    timed = {key[1] for key in view} | {key[1] for key in nominal}
     untimed = sorted(port for port in block_ports & view_ports if port not in timed and port not in supplies)
 
     # Tabulate by port group and check
     header = (f"{'ports':<16} {'check':<14} {'clock':<9} {'side':<4} {'arcs':>4} {'view':>15} {'block':>15} "
-              f"{'worst':>8} {'nominal':>8}  worst arc")
-    lines += ["", "Values in ns. Worst is the view minus the block with the constraints' derates, nominal the same without them",
+              f"{'differ':>8} {'variation':>9}  worst arc")
+    lines += ["", "Values in ns. Differ is the view minus the block without derates, and is judged. Variation is the "
+              "block with the constraints' derates minus the block without them, which the view leaves to the top.",
               header]
     groups = {}
-    for key, view_value, block_value, nominal_value in rows:
+    for key, view_value, block_value, derated_value in rows:
         kind, port, clock, edge, transition, side = key
         groups.setdefault((port_group(port), kind, clock, side), []).append(
-            (view_value, block_value, nominal_value, f"{port} {transition}"))
+            (view_value, block_value, derated_value, f"{port} {transition}"))
     for (group, kind, clock, side), members in sorted(groups.items()):
         worst = max(members, key=lambda member: abs(member[0] - member[1]))
-        nominal_worst = max(members, key=lambda member: abs(member[0] - member[2]))
+        variation = max(members, key=lambda member: abs(member[2] - member[1]))
         view_values = [member[0] for member in members]
         block_values = [member[1] for member in members]
         lines.append(f"{group:<16} {KIND_LABELS[kind]:<14} {clock:<9} {side:<4} {len(members):>4} "
                      f"{min(view_values):7.3f}{max(view_values):8.3f} {min(block_values):7.3f}"
-                     f"{max(block_values):8.3f} {worst[0] - worst[1]:+8.3f} {nominal_worst[0] - nominal_worst[2]:+8.3f}  {worst[3]}")
+                     f"{max(block_values):8.3f} {worst[0] - worst[1]:+8.3f} {variation[2] - variation[1]:+9.3f}  {worst[3]}")
         over = [member for member in members if abs(member[0] - member[1]) > tolerance]
         if over:
             faults.append(f"{corner}: {len(over)} {KIND_LABELS[kind]} {side} arcs of {group} against {clock} differ "
-                          f"by more than {tolerance * 1000:.0f} ps, worst {worst[3]} at "
-                          f"{(worst[0] - worst[1]) * 1000:+.0f} ps")
-        over = [member for member in members if abs(member[0] - member[2]) > tolerance]
-        if over:
-            faults.append(f"{corner}: {len(over)} {KIND_LABELS[kind]} {side} arcs of {group} against {clock} differ "
-                          f"from the timing without derates by more than {tolerance * 1000:.0f} ps, worst "
-                          f"{nominal_worst[3]} at {(nominal_worst[0] - nominal_worst[2]) * 1000:+.0f} ps")
+                          f"from the block by more than {tolerance * 1000:.0f} ps, worst {worst[3]} at "
+                          f"{(worst[0] - worst[1]) * 1000:+.1f} ps")
     if untimed:
         lines.append(f"No timing in the view or the block: {' '.join(untimed)}")
     if supplies:
         lines.append(f"Supplies, {' and '.join(f'{port} {directions[port]}' for port in supplies)} in the view")
-    details = [f"{corner}\t{' '.join(key)}\t{view_value:.5f}\t{block_value:.5f}\t{nominal_value:.5f}"
-               for key, view_value, block_value, nominal_value in rows]
+
+    # Sum up the corner
+    if rows:
+        largest = max(rows, key=lambda row: abs(row[1] - row[2]))
+        lines.append(f"{corner}: {len(rows)} arcs, largest difference {(largest[1] - largest[2]) * 1000:+.1f} ps "
+                     f"({' '.join(largest[0])})")
+        for kinds, label in ((("setup", "hold"), "input checks"), (("clock_to_out",), "clock to output"),
+                             (("clock_tree",), "clock tree")):
+            chosen = [row for row in rows if row[0][0] in kinds]
+            if chosen:
+                low = min(row[3] - row[2] for row in chosen)
+                high = max(row[3] - row[2] for row in chosen)
+                lines.append(f"{corner}: variation of the {label} from {low:+.3f} to {high:+.3f} ns")
+    details = [f"{corner}\t{' '.join(key)}\t{view_value:.5f}\t{block_value:.5f}\t{derated_value:.5f}"
+               for key, view_value, block_value, derated_value in rows]
     return faults, lines, details
 
 
@@ -525,6 +536,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder with the views' Liberty and SPEF of each corner")
     parser.add_argument("--odb", required=True, help="routed database")
     parser.add_argument("--kit", required=True, help="folder with the SRAM Liberty copies")
+    parser.add_argument("--cells", help="folder with the standard cells' Liberty of each corner "
+                        "(default: the installed kit's)")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints, relative to the project root")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), help="corners to compare")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
@@ -547,8 +560,11 @@ def main():
     args.odb = os.path.abspath(args.odb)
     args.kit = os.path.abspath(args.kit)
     args.sdc = os.path.join(PROJECT_ROOT, args.sdc)
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT is not set")
+    if args.cells is None:
+        if "PDK_ROOT" not in os.environ:
+            fail("PDK_ROOT is not set and --cells is not given")
+        args.cells = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+    args.cells = os.path.abspath(args.cells)
     libs = {corner: os.path.join(args.views, f"{CELL}_{corner}.lib") for corner in args.corners}
     for entry in args.lib:
         corner, _, path = entry.partition("=")
@@ -556,6 +572,7 @@ def main():
             fail(f"--lib names corner {corner}, which is not compared")
         libs[corner] = os.path.abspath(path)
     required = [args.odb, args.sdc] + list(libs.values())
+    required += [os.path.join(args.cells, f"sky130_fd_sc_hd__{corner}.lib") for corner in args.corners]
     required += [os.path.join(args.views, f"{CELL}_{corner}.spef") for corner in args.corners]
     for path in required:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -563,15 +580,27 @@ def main():
     if not os.path.isdir(args.kit) or not any(name.endswith(".lib") for name in os.listdir(args.kit)):
         fail(f"no SRAM Liberty in {args.kit}")
 
+    # Read every view before the long sessions
+    for corner, path in libs.items():
+        try:
+            parse_liberty(path)
+        except (OSError, LibertyError) as error:
+            fail(f"{path}: {error}")
+        print(f"Read the {corner} view {path}", flush=True)
+
     # Time each corner in a session of its own, one after the other
     faults = []
     lines = [f"Liberty views of {args.views} against {args.odb}",
-             f"Constraints {args.sdc}, tolerance {args.tolerance * 1000:.0f} ps"]
-    details = ["corner\tarc\tview\tblock\tnominal"]
+             f"Constraints {args.sdc}, tolerance {args.tolerance * 1000:.0f} ps",
+             "Each view is judged against the block timed without the constraints' derates. write_timing_model "
+             "leaves the derates out, and a top applies its own derates to the view's arcs, so the block's "
+             "derated timing is shown as variation and not judged. The tolerance covers the clock-to-output "
+             "tables' lumped load and their reading between load points."]
+    details = ["corner\tarc\tview\tblock\tblock with derates"]
     with tempfile.TemporaryDirectory() as folder:
         for corner in args.corners:
             measured = run_corner(args, corner, folder)
-            if not measured["derated"]:
+            if not measured["nominal"]:
                 faults.append(f"{corner}: the session timed no port")
             corner_faults, corner_lines, corner_details = compare(corner, libs[corner], measured, args.tolerance)
             faults += corner_faults

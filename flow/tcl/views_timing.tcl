@@ -66,7 +66,7 @@ if {$missing} {
 # Read the func constraints with propagated clocks, without their driving cells and output loads, and stop
 # on any warning. The model would count a clock port's driving cell into every arc. It also takes each
 # output's arrival with the load in place and then adds the load along its table's axis, so the load
-# would count twice at the top (r11 at ss, 23 to 73 ps). OpenSTA cannot remove either once it is set,
+# would count twice at the top (r11 at ss, 12 to 106 ps high). OpenSTA cannot remove either once it is set,
 # so both commands do nothing while the file is read.
 set ::clock_tree_built 1
 set skipped {set_drive_cell_cmd set_port_ext_pin_cap}

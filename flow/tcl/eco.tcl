@@ -357,6 +357,49 @@ repair_design {*}$design_args -match_cell_footprint -verbose
 # of slew at ss against 0.75.
 if {[info exists ::env(ECO_FREE_DESIGN_REPAIR)] && $::env(ECO_FREE_DESIGN_REPAIR) eq "1"} {
   repair_design {*}$design_args -verbose
+
+  # Size up the drivers of pins still over the slew limit. With extracted parasitics repair_design
+  # left 7 such nets unrepaired on the ECO of r11b, each driven by a drive-1 scan flop.
+  for {set round 1} {$round <= 2} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if {![string match "*VIOLATED*" $line]} {
+        continue
+      }
+      if {![regexp {^\s*(\S+)\s} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [pin_driver $pin]
+      if {$driver ne "" && ![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+    set sized 0
+    dict for {driver_name driver} $drivers {
+      if {![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> base size]} {
+        continue
+      }
+      foreach larger {2 4 6 8 12 16} {
+        set master [[ord::get_db] findMaster ${base}_$larger]
+        if {$larger > $size && $master ne "NULL"} {
+          $driver swapMaster $master
+          incr sized
+          break
+        }
+      }
+    }
+    utl::report "Slew round $round: [dict size $drivers] drivers of pins over the limit, $sized sized up"
+    if {!$sized} {
+      break
+    }
+  }
 }
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$::env(ECO_TIMING_ARGS) -match_cell_footprint -verbose

@@ -5,12 +5,20 @@ The IF detector is delivered as one hard block, ``if_detector``, 3,163 um wide a
 are written by ``make views`` from the routed database: the GDS, a LEF abstract, the logical netlist and the
 netlist for LVS with its supply connections, the parasitics of each corner, a Liberty timing view of each
 corner and the SDC of each mode. ``make views_export`` copies the abstract and the three Liberty views into
-``views/`` in this repository, each under a first line that says so.
+``views/`` in this repository, each under a first line that says so. The kit-update ECO has views of its own,
+which ``make eco_views`` and ``make eco_views_export`` write and copy into ``views/kit_update/``, as described
+under Kit-update views.
 
-The views in ``views/`` and every figure on this page come from run r10. That run is not signed off: its
-sign-off verdict was SIGNOFF FAIL, on setup slack at ss (-0.244 ns), on slew and on clock slew. The views
-will be rebuilt from the signed-off database, and the figures will change with them. Use r10 to plan the
-top, not to sign it off.
+To write the views of a database that the flow did not make in its build folder, set ``BUILD`` (``ECO_BUILD``
+for the ECO) to a folder that holds it, and set ``VIEW_DONE`` (``ECO_VIEW_DONE``) empty. Otherwise make
+checks the flow's stamps first, and may run the flow or the ECO again.
+
+The views in ``views/`` come from run r10, and so does every figure on this page that names no other run.
+That run is not signed off: its sign-off verdict was SIGNOFF FAIL, on setup slack at ss (-0.244 ns), on slew
+and on clock slew. Its Liberty views were also written with the constraints' output loads, so their
+clock-to-output tables count the 20 fF load twice and lie up to 75 ps high at ss (see Timing views). No ECO
+views are committed yet. The views will be rebuilt from the signed-off database, and the figures will change
+with them. Use r10 to plan the top, not to sign it off.
 
 Pins and edges
 --------------
@@ -158,50 +166,100 @@ input delay of 0 ns and must reach the reset synchronizers within one ``core_clk
 Timing views
 ------------
 
-Each Liberty view was written in an OpenROAD session of its own, with only that corner's cells and
-parasitics loaded, from the ``func`` constraints with propagated clocks and without their driving cells. The
-script stops when a second corner is loaded or a driving cell remains. Inputs carry scalar setup and hold
-constraints against their clock pin, outputs a clock-to-output table against load, and the clock pins the
-clock tree paths above. ``scan_en`` and ``test_mode`` have no arcs, because ``func`` holds them constant.
-``VDD`` and ``VSS`` appear as plain input pins. The ff view holds fast values: its ``res_data``
-clock-to-output is 2.02 to 2.34 ns against 5.44 to 6.43 ns at ss.
+Each Liberty view is written in an OpenROAD session of its own, with only that corner's cells and parasitics
+loaded, since with several corners loaded the fast view would get the slow corner's delays. The session reads
+the ``func`` constraints with propagated clocks, but without their driving cells and output loads, because
+``write_timing_model`` counts both into the view. A clock port's driving cell goes into every arc, and put
+r11's clock-to-output 75 ps high at ss. An output's load counts twice, since the model takes the output's
+arrival with the load in place and then adds the load again along the table. On r11 that put the
+clock-to-output tables 12 to 106 ps high at ss. The script stops when a second corner is loaded, when a
+driving cell or a load remains, and when a cell of the database has no Liberty view.
 
-The views leave out the block's on-chip variation. They are written without the constraints' derates
-(0.95 and 1.05 on cells and wires, 0.90 and 1.10 on the SRAMs), and each clock-to-output table serves both
-the minimum and the maximum delay. Against the block's own derated timing the r10 views therefore differ as
-follows, in ns, view minus block.
+Inputs carry scalar setup and hold constraints against their clock pin, outputs a clock-to-output table
+against load, and the clock pins the clock tree paths above. ``scan_en`` and ``test_mode`` have no arcs,
+because ``func`` holds them constant. ``VDD`` and ``VSS`` appear as plain input pins. The ff view holds fast
+values. On r11 its ``res_data`` clock-to-output is 1.99 to 2.42 ns, against 5.36 to 6.70 ns at ss.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+The views carry no on-chip variation. ``write_timing_model`` leaves out the constraints' derates (0.95 and
+1.05 on cells and wires, 0.90 and 1.10 on the SRAMs). On r11 at ss, a view written with the derates in force
+was the same file, byte for byte, as one written without them. Apply your own derates at the top. OpenSTA
+derates the views' clock-to-output arcs like any cell's arcs, and on r11 the clock-to-output times 1.05 (late)
+or 0.95 (early) came within 8 ps of the block's own derated timing at every corner.
+
+OpenSTA does not derate setup and hold constraints, so the views' input checks leave out the block's own
+variation on its internal data and clock paths. Add it to the setup and hold budget of each input at the top.
+The table gives its range over all inputs, in ns. The check's report lists it for each group of ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arcs
+   * - Corner
+     - Input checks, r11
+     - Input checks, r11 ECO
+   * - ss
+     - 0.12 to 0.39
+     - 0.13 to 0.41
+   * - tt
+     - 0.07 to 0.22
+     - 0.07 to 0.23
+   * - ff
+     - 0.05 to 0.14
+     - 0.05 to 0.15
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views_check`` (``make eco_views_check`` for the ECO) times the block in OpenROAD at each corner, in a
+session of its own with the view's parasitics and the ``func`` constraints without driving cells. It compares
+every arc of the view with that timing: the setup and hold of each input, the clock-to-output of each output
+read at the pin's capacitance plus the 20 fF load, as OpenSTA reads it at a top, and the clock tree paths.
+The block is timed without derates, because that is what the view holds and what a top derates. The derated
+timing appears in the report as variation and is not judged.
+
+The tolerance is 20 ps on every arc. Setup, hold and clock tree values agree within 0.1 ps. A clock-to-output
+table drives a lumped load where the block drives its output wire, and a top reads it linearly between load
+points about four times apart, so on r11 it lay up to 7.2 ps below the block. The 20 ps leave room for that on
+the next database and still catch the errors that the check is for. On r11 an output load counted twice gave
+up to 106 ps at ss and 49 ps at ff, and a driving cell 75 ps at ss. Another corner's delays are nanoseconds
+off.
+
+.. list-table:: Largest difference, view minus block (ps)
+   :header-rows: 1
+
+   * - Views
      - ss
      - tt
      - ff
-   * - ``core_clk`` inputs, setup and hold
-     - -0.37
-     - -0.21
-     - -0.14
-   * - ``ring_clk`` inputs, setup and hold
-     - -0.20
-     - -0.11
-     - -0.07
-   * - Outputs, late clock-to-output
-     - -0.30
-     - -0.16
-     - -0.10
-   * - Outputs, early clock-to-output
-     - +0.39
-     - +0.22
-     - +0.15
+     - Result
+   * - r11
+     - -6.3
+     - -4.8
+     - -4.2
+     - Pass
+   * - r11 ECO
+     - -7.2
+     - -4.4
+     - -3.5
+     - Pass
+   * - r10, in ``views/``, written with the output loads
+     - +75.1
+     - +44.8
+     - +32.6
+     - Fail
 
-A negative setup or hold difference is optimistic, and so are both clock-to-output rows. Until the views
-carry the variation, add these figures as margin at the top, or time the block flat from its netlist and
-parasitics for sign-off. Without the derates, the views' setup, hold and clock tree values equal the
-block's to within 1 ps. Their clock-to-output tables, read at the pin's own capacitance plus 20 fF as
-OpenSTA reads them at a top, lie up to 75 ps above the block's own timing at ss, 45 ps at tt and 33 ps at
-ff. The block's own timing of ``res_data[0]`` at ss did not change between 0 and 20 fF of load, while the
-view adds the load in full.
+Kit-update views
+~~~~~~~~~~~~~~~~
+
+``make eco_views`` reads the ECO's database, which already holds the updated technology LEF, and times it
+with the Liberty and extraction rules in ``kit_update/kit`` of the ECO's build folder. The SRAM views stay
+those of the frozen build, as in the ECO itself. The views go into ``views/`` of the ECO's build folder, and
+``make eco_views_export`` copies the abstract and the Liberty views into ``views/kit_update/``. On r11 the
+ECO's abstract was the same file as the frozen design's, since the ECO keeps the ports and the outline. A
+withdrawn cell left in a database stops the timing view. The frozen r11 database, timed with the updated
+Liberty, stops on 22 of them.
 
 Power
 -----
@@ -262,22 +320,23 @@ What the views were checked against
    :header-rows: 1
 
    * - View
-     - Check run on r10
+     - Check
      - Result
    * - Liberty, three corners
-     - ``make views_check``: each port's setup, hold, clock-to-output and clock tree value against the
-       block's own timing of the routed database with that corner's parasitics and the ``func`` constraints,
-       with a tolerance of 20 ps
-     - Fail, by the differences in the table above
+     - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
+       tree value against the block's own timing without derates, from the routed database with that
+       corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
+     - Pass on r11 and on the r11 ECO. The r10 views in ``views/`` fail, by the output load counted twice
    * - Liberty, each corner
-     - One corner loaded and no driving cell left, checked in the session that writes it
-     - Pass
+     - One corner loaded, no driving cell or output load left and a Liberty cell for every cell, checked in
+       the session that writes it
+     - Pass on r11 and on the r11 ECO
    * - Parasitics, each corner
      - Every driven net with a load is annotated when the timing view reads them
-     - Pass, 1,556 drivers without parasitics, none with a load
+     - Pass on r11 and on the r11 ECO, 1,571 drivers without parasitics, none with a load
    * - SDC, both modes
      - The constraints are read on the layout with all three corners, and any warning stops the writing
-     - Pass
+     - Pass on r11 and on the r11 ECO
    * - LEF, netlists, GDS
      - None beyond their writing
      - Not checked

@@ -19,7 +19,7 @@ SESSION_TIMEOUT = 3600
 # linearly between load points about four times apart. On r11 and its ECO that left the tables up to 7.2 ps
 # below the block, and every other arc within 0.1 ps. 20 ps leaves room for the next database and still
 # shows an output load counted twice (r11: up to 49 ps at ff and 106 ps at ss), a driving cell counted
-# into every arc (75 ps at ss) or another corner's values, which are nanoseconds off.
+# into every arc (75 ps on r11's ss clock-to-output) or another corner's values, which are nanoseconds off.
 TOLERANCE_NS = 0.020
 
 CHECK_TYPES = {

@@ -246,7 +246,7 @@ early:
 # part runs; the target fails if any of them failed.
 CHECKS_DIR = $(BUILD_DIR)/checks
 FINAL_ODB = $(BUILD_DIR)/final.odb
-OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin assertions
+OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin views assertions
 
 # The ECO is built and signed off beside the frozen design's sign-off, since it reads only the frozen
 # final database; each part runs even after the other failed.
@@ -270,6 +270,7 @@ frozen_signoff: final
 
 frozen_checks:
 	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory -j 3 views VIEW_DONE=
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff; \
 	  echo $$? > $(CHECKS_DIR)/signoff.rc
 	@failed=0; \
@@ -288,11 +289,11 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_FINAL_ODB = $(ECO_DIR)/final.odb
 ECO_LOGS = $(ECO_DIR)/logs/sky130hd/if_detector/base
 ECO_UTILIZATION_PCT ?=
-OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift four_state sram_clock_skew
+OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift four_state sram_clock_skew views
 
 eco_signoff:
 	@mkdir -p $(ECO_CHECKS_DIR)
-	$(MAKE) --no-print-directory eco; echo $$? > $(ECO_CHECKS_DIR)/build.rc
+	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory -j 3 eco_views ECO_VIEW_DONE=; }; echo $$? > $(ECO_CHECKS_DIR)/build.rc
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -j $(NUM_CORES) --record \
 	  --out $(ECO_DIR)/signoff; echo $$? > $(ECO_CHECKS_DIR)/signoff.rc
 	@failed=0; \
@@ -330,6 +331,12 @@ own_margin:
 	$(PYTHON) scripts/cap_margin.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --build $(CHECKS_DIR)/margin --threads $(NUM_CORES)
 
 own_assertions: assertions
+
+own_views:
+	$(MAKE) --no-print-directory views_check VIEW_DONE=
+
+own_eco_views:
+	$(MAKE) --no-print-directory eco_views_check ECO_VIEW_DONE=
 
 own_eco_withdrawn:
 	openroad -no_splash -exit -python scripts/check_eco.py withdrawn --odb $(ECO_FINAL_ODB) --frozen-odb $(FINAL_ODB) \

@@ -89,3 +89,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.125]
 output_ns = [0.0, 3.125]
+
+# Hand-off views, built by make views before sign-off
+[[rebuilt]]
+committed = "views/if_detector.lef"
+built = "$build/views/if_detector.lef"
+
+[[rebuilt]]
+committed = "views/if_detector_*.lib"
+built = "$build/views/if_detector_*.lib"

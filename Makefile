@@ -380,6 +380,13 @@ own_eco_sram_clock_skew:
 	$(PYTHON) scripts/sram_clock_skew.py --odb $(ECO_FINAL_ODB) --kit $(KIT_DIR) --cell-lib-dir $(ECO_KIT)/kit \
 	  --spef-dir $(ECO_CHECKS_DIR)/parasitics --report $(ECO_CHECKS_DIR)/sram_clock_skew.txt
 
+# Prove the ECO's netlist equal to the frozen one
+own_eco_equivalence:
+	$(PYTHON) scripts/eco_equivalence.py --frozen $(BUILD_DIR)/final.v --eco $(ECO_DIR)/final.v \
+	  --frozen-liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --eco-liberty $(ECO_KIT)/kit/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(foreach sram,$(SRAMS),--macro-liberty $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib) --work $(ECO_CHECKS_DIR)/equivalence
+
 # Continuous integration: global placement without timing-driven repair, which takes most of an hour
 # at this size, legalized, then the checks on that database
 CI_BUILD = build/ci

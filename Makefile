@@ -289,7 +289,7 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_FINAL_ODB = $(ECO_DIR)/final.odb
 ECO_LOGS = $(ECO_DIR)/logs/sky130hd/if_detector/base
 ECO_UTILIZATION_PCT ?=
-OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift four_state sram_clock_skew views
+OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift four_state sram_clock_skew equivalence views
 
 eco_signoff:
 	@mkdir -p $(ECO_CHECKS_DIR)

@@ -72,9 +72,33 @@ run-time Liberty of the SRAMs and did not show it. Only that one net was read: i
 its input capacitance, and a ``mux4_2``. Repair runs with ``-match_cell_footprint``, which offers the flop
 no larger size. Whether the other 81 pins share that cause is not checked. Routing and LVS passed. The RTL comparison failed: 17 of 11,384 registers'
 next states differ from the RTL (u_ring_if.node, u_ratio.product_carry[45] to [48] and 12 more), and 6
-RTL registers have no partner, in the netlist synthesized from the frozen RTL with the updated Liberty.
-Equivalence of that netlist with the ECO's final netlist passed, and the frozen design's own synthesis
-passed the same comparison in r11b, so the mismatch sits in the new synthesis, whose register merging
-differs; it is not read further. DRC passed. The verdict was SIGNOFF FAIL with 26 groups passing; failed: rtl, placement,
+RTL registers have no partner. Equivalence of the ECO's final netlist with the netlist synthesized from
+the frozen RTL with the updated Liberty passed. DRC passed. The verdict was SIGNOFF FAIL with 26 groups passing; failed: rtl, placement,
 electrical, and record, since the ECO configuration has no recorded row yet (setup +0.23 ns, 185.8 mW).
 
+
+The RTL comparison of the r11b ECO
+----------------------------------
+
+The comparison reads the final netlist, not the synthesis, so the ECO's netlist was compared again with
+the frozen configuration (installed Liberty), ``signoff run signoff/if_detector.toml --only rtl`` on a copy
+of the build folder holding the ECO's ``final.odb``. It failed the same way in 252 s::
+
+    fail registers: 17 of 11384 registers' next states differ from the RTL: u_ring_if.node,
+      u_ratio.product_carry[45], u_ratio.product_carry[46], u_ratio.product_carry[47], ...
+    note: 6 registers of the RTL have no partner: u_ring_if.response_index[1], ...
+    note: 3 registers of the final netlist have no partner: u_ring_if.response_index[0], ...
+
+Inside ``u_ring_if`` the ECO changed 21 cells, each to the drive-2 twin of its withdrawn cell with the
+same connections, and the kit's Liberty gives every such pair the same function. r11b's frozen
+``final.odb`` with only its 20 AOI and OAI cells in ``u_ring_if`` swapped to their twins passed the same
+check (7 of 7 items, 211 s, one point on random runs as for r11b itself). The ECO's netlist holds no
+change of function by the project's own proof: ``make own_eco_equivalence`` (``scripts/eco_equivalence.py``)
+reads both final netlists with their own kit's Liberty, pairs 11,404 registers, clock gates and macros
+by name and proves all 51,851 of their input bits and outputs equal with ABC's ``cec``, scan enable free,
+in 54 s. It passes on the r11b ECO and fails on a copy with one ``a21oi`` in ``u_ratio`` changed to an
+``o21ai``. The registers that the RTL comparison names are paired and proved there, except
+``u_ratio.partial[0][20]``, which is merged in both final netlists. Since the frozen netlist passes the
+RTL comparison, the failure is taken as a fault of that check on the restructured ``u_ratio`` cones, and
+stands in ``signoff/pending`` with a ``tool:`` reason; the ECO's equivalence with the frozen netlist stands
+in for it.

@@ -324,6 +324,9 @@ if {$routed} {
   }
 }
 
+step "trimming the SRAM clocks"
+source $::env(FLOW_TCL)/sram_clock_trim.tcl
+
 # Repair slew and capacitance to the given margin, then setup and hold at both corners, with the
 # moves that ECO_TIMING_ARGS leaves
 step "repairing"

@@ -27,9 +27,10 @@ ECO_TIMING_ARGS ?= -skip_buffering -skip_pin_swap -skip_buffer_removal
 # with buffers, since a drive-1 flop has no larger size of its own footprint
 ECO_FREE_DESIGN_REPAIR ?= 1
 
-# A second round runs on the first one's result where that still misses setup or hold: on r10c the
-# 21,534 rerouted nets took setup at ss from +0.066 ns before detailed routing to -0.236 after. Its
-# changes are counted from the frozen design.
+# A second round runs on the first one's result where that still misses setup or hold, or slew or
+# capacitance: on r10c the 21,534 rerouted nets took setup at ss from +0.066 ns before detailed routing
+# to -0.236 after, and on the r11b ECO a rerouted net grew from 0.033 to 0.077 pF and left 1.15 ns of
+# slew at ss. Its changes are counted from the frozen design.
 
 # Frozen nets to rewire as well, where the detailed router stopped on one of their pins (DRT-1231)
 ECO_REROUTE_NETS ?=
@@ -72,7 +73,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	@echo "ECO round 1 left setup and hold (slow, fast), slew and capacitance violations: $$(cat $(ECO_RESULTS)/eco_result.txt)"
-	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0)}' $(ECO_RESULTS)/eco_result.txt; then \
+	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0 || $$5 > 0 || $$6 > 0)}' $(ECO_RESULTS)/eco_result.txt; then \
 	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/eco_round1.odb; \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco2_extract \
 	    ECO_START=$(ECO_DIR)/eco_round1.odb $(ECO_RULES) && \

@@ -382,8 +382,11 @@ above that leaf buffer, so that it arrives with them without loading their leaf.
 stands over 400 um from the pin, a second buffer beside the pin ends the long wire on a standard cell. The
 builder's delay buffers made the FIR history gates' branches late: in run r10 the history write registers
 clocked 0.85 to 1.83 ns after their SRAMs at ss. Each gate whose registers write an SRAM therefore takes its
-clock from the point of its delay chain that brings their mean arrival nearest to the SRAM clock pin, and
-delay buffers left without a load are removed. A clock wire of over 300 um from its driver to a register
+clock from the point of its delay chain that brings their mean arrival nearest to the SRAM clock pin, in
+passes over all four gates until none moves, since each move loads the chain that the others hang on, and
+delay buffers left without a load are removed. On the routed database, the closure stage resizes an SRAM's
+clock buffer, and puts a delay cell ahead of it, wherever one of its port 0 registers still stands more
+than 0.25 ns from its clock at ss. A clock wire of over 300 um from its driver to a register
 or clock gate gets a repeater at its sinks. Each SRAM's clock must
 reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
 path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks

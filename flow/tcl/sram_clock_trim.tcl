@@ -109,7 +109,7 @@ proc remove_clock_delay {buffer delay} {
 proc trim_sram_clocks {} {
   set trim_limit 0.25
   set trim_slew_limit 0.22
-  set trim_delays {none clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+  set trim_delays {none clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock] || [$macro findITerm clk0] eq "NULL"} {
       continue

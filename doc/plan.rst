@@ -440,6 +440,11 @@ antennas and fills the rows and metal again. Where its result still misses setup
 runs on it. On run r10 one round took setup at ss from -0.243 to +0.047 ns by its own extraction, with 21
 cells resized and 73 added.
 
+The kit-update ECO may change or add under 8% of the instances beyond the replacements of withdrawn cells.
+The 8% are counted over the frozen database's placed standard cells, fill, decap and well taps left out
+(89,867 on run r11b), and a change is a resized, added, moved or removed cell; the split of an ``a222oi``
+counts as its replacement. ``make own_eco_changes`` (``scripts/check_eco.py``) measures it.
+
 An SRAM read leaves the macro after the falling edge, so the path to the capture register has
 6.25 - 0.53 x 1.1 - 0.375 - setup, about 5 ns.
 

@@ -327,6 +327,14 @@ if {$routed} {
 step "trimming the SRAM clocks"
 source $::env(FLOW_TCL)/sram_clock_trim.tcl
 
+# Repair needs an estimate of the trim's new nets (EST-0104); the extraction is read again over it
+estimate_parasitics -placement
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_frozen_$corner.spef
+  }
+}
+
 # Repair slew and capacitance to the given margin, then setup and hold at both corners, with the
 # moves that ECO_TIMING_ARGS leaves
 step "repairing"

@@ -326,9 +326,13 @@ if {$routed} {
 
 step "trimming the SRAM clocks"
 source $::env(FLOW_TCL)/sram_clock_trim.tcl
+step "buffering SRAM outputs over their capacitance limit"
+source $::env(FLOW_TCL)/long_net_buffers.tcl
+set long_jobs [long_net_jobs]
 
-# Repair needs an estimate of the trim's new nets (EST-0104); the extraction is read again over it
+# Buffering and repair need an estimate of every new net (EST-0104); the extraction is read again over it
 estimate_parasitics -placement
+buffer_long_nets $long_jobs
 if {$routed} {
   foreach corner {slow fast} {
     read_spef -corner $corner $results/eco_frozen_$corner.spef

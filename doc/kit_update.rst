@@ -10,30 +10,31 @@ RTL, the outline, the pins and the placement of the ten SRAMs stay as they are.
 The ECO replaces each withdrawn instance by its drive-2 twin, or by the delay cell of nearest delay, and
 splits each ``a222oi_1``, which has no twin, into an ``a22o_1`` and an ``a21oi_2``. It then repairs slew,
 capacitance, setup and hold on the frozen wiring extracted with the updated rules, legalizes only new and
-resized cells, reroutes the nets whose pins changed or moved, repairs antennas and fills. Where the result
-still misses setup or hold, a second round runs on it. Changes are counted over every instance other than
-fill and well taps (standard cells, antenna diodes and the SRAMs) and must stay under 8% beyond the
-replacements.
+resized cells, reroutes the nets whose pins changed or moved, repairs antennas and fills. Slew left after
+repair within each cell's footprint is repaired with any size and with buffers, and the drivers of pins
+still over the limit are sized up. Each SRAM's clock is trimmed where a port 0 register stands over 0.25 ns
+from it, and SRAM outputs and clock wires still over their limits get a buffer, as in the closure stage.
+Where the result still misses setup or hold, or slew or capacitance, a second round runs on it. The
+specification counts changes over the frozen database's placed standard cells without fill, decap and
+taps, and they must stay under 8% beyond the replacements (``make own_eco_changes``).
+
+``make signoff`` builds the ECO and signs it off with ``signoff/if_detector_eco.toml`` beside the frozen
+design's sign-off, then runs the ECO's own checks: no withdrawn instance, the changes, SRAM placement
+equal to the frozen database, utilization, hold-buffer area, scan shift through the frozen chains, the
+four-state simulation, SRAM clock skew on the updated Liberty, equivalence with the frozen final netlist
+and the hand-off views. ``make eco_signoff`` runs only that part on a built frozen design.
 
 On r11b
 -------
 
-The figures below come from ``make eco`` on run r11b's final database, at commit fbdc77d's ECO scripts
-with a setup margin of +0.4 ns, 6 threads, in 38 minutes. They are the ECO's own timing with its
-extraction by the updated rules, in mode ``func``. One round met setup and hold, so no second round ran.
-r11b itself is not signed off. ``signoff run signoff/if_detector_eco.toml`` on the result (8 threads) had
-passed setup and hold at every corner and mode, clock slew, equivalence against the RTL synthesized with
-the updated Liberty, the frozen ports, pins, pin order and outline, gatesim, power, IR, routing and LVS. DRC passed too,
-and the verdict was SIGNOFF FAIL with 26 groups passing. The RTL comparison of the netlist synthesized with the
-updated Liberty failed on 17 registers (``runs/eco-trial.rst``). It failed the tap check on the three cells that
-r11b already had far from a tap, and slew on 82 pins at ss (worst 1.208 ns at ``u_ratio/_15793_/B2``),
-which on the one net read comes from a ``sedfxtp_1`` flop driving the drive-2 twin of a withdrawn cell,
-with twice its input capacitance.
+The ECO has not run on r12. The figures below come from run r11b's final database, with the ECO scripts
+of commit 6b9cfc1 and later (runs eco3 and eco4 in ``runs/eco-trial.rst``), 4 threads, extracted with the
+updated rules, in mode ``func``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack (ns), r11b
+   * - Worst slack (ns), eco4 on r11b
      - setup ss
      - hold ss
      - setup ff
@@ -48,21 +49,16 @@ with twice its input capacitance.
      - +0.243
      - +3.117
      - +0.058
-   * - After the ECO
-     - +0.238
-     - +0.274
-     - +3.130
-     - +0.058
-
-The hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
-``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (``scripts/hold_buffers.py`` on both databases).
-Worst slew against sign-off's limit was 1.208 ns at ss after the ECO (r11b: 0.788 ns), and no pin
-exceeded its capacitance limit in either.
+   * - After round 1
+     - +0.234
+     - +0.275
+     - +3.127
+     - +0.059
 
 .. list-table::
    :header-rows: 1
 
-   * - Change, r11b
+   * - Change, eco4 on r11b, round 1
      - Instances
    * - Replaced, drive-1 AOI and OAI to drive 2 (17 cell types)
      - 3,984
@@ -72,22 +68,35 @@ exceeded its capacitance limit in either.
      - 652
    * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns), ``dlymetal6s2s_1`` by ``buf_4``
      - 835
-   * - Resized by repair
-     - 40
-   * - Added by repair
-     - 30
+   * - Resized by repair, the slew step and the SRAM clock trim
+     - 46
+   * - Added by repair and the trim
+     - 50
    * - Removed
      - 0
-   * - Changed or added beyond the replacements
-     - 70 of 89,877, 0.08%
+   * - Changed or added beyond the replacements, counted by the ECO over 89,877 instances
+     - 96, 0.11%
    * - Nets rerouted
-     - 21,401
+     - 21,414
 
-Trial on r10c
--------------
+Round 2 of eco4 stopped in detailed routing (DRT-1231) and was run again by hand with the net named in the
+error unwired as well. Its figures and the ECO's sign-off on r11b had not finished when this note was
+written; eco3, one round with the slew step but no clock trim, passed slack, clocks, equivalence, frozen,
+LVS, gatesim and power in its sign-off before the machine ran out of memory, and had failed taps (r11b's
+own cells) and slew on 36 pins at ss (worst 1.153 ns), the misses that the second round on slew now
+addresses.
 
-On run r10c, with a setup margin of +0.05 ns, round 1 took setup at ss from -0.344 ns after the swap to
-+0.066 ns before detailed routing and -0.236 ns after it (21,534 nets rerouted), and round 2 to +0.107
-and -0.072 ns (187 nets). Sign-off of that result confirmed -0.0719 ns, and passed DRC and LVS. It
-changed or added 187 instances beyond the 6,156 replacements (0.21%). That loss on rerouted nets is why
-the margin is now +0.4 ns (``runs/eco-trial.rst``).
+Hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
+``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (eco3). The RTL comparison of sign-off fails on
+every ECO netlist so far, although the ECO changes no function: the project's own proof
+(``make own_eco_equivalence``) shows the ECO's final netlist equal to the frozen one, which passes that
+comparison (``runs/eco-trial.rst``). It stands in ``signoff/pending`` as a fault of the tool.
+
+Earlier trials
+--------------
+
+On r10c, with a setup margin of +0.05 ns, two rounds left setup at ss at -0.072 ns, which sign-off
+confirmed, and passed DRC and LVS. That loss on rerouted nets is why the margin is now +0.4 ns. On r11b
+with the scripts of fbdc77d (eco1), one round met setup (+0.238 ns) with 0.08% changed, and sign-off
+failed taps, slew on 82 pins (1.208 ns) and the RTL comparison. The slew came from a rerouted net, which
+grew from 0.033 to 0.077 pF, on a drive-1 scan flop, and now starts a second round.

@@ -175,5 +175,17 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r11-channel.rst
+   * - r12
+     - c0da4e7 to placement, 5ba1f24 to routing, 76df723 closure
+     - GDS, views, sign-off (FAIL: electrical, slew on one clock trunk wire and capacitance on one SRAM
+       output)
+     - +0.299
+     - 0
+     - +0.091
+     - 0 (after 21 rounds)
+     - 0
+     - 695,103
+     - 73,817
+     - r12-closed.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

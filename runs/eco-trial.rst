@@ -102,3 +102,28 @@ in 54 s. It passes on the r11b ECO and fails on a copy with one ``a21oi`` in ``u
 RTL comparison, the failure is taken as a fault of that check on the restructured ``u_ratio`` cones, and
 stands in ``signoff/pending`` with a ``tool:`` reason; the ECO's equivalence with the frozen netlist stands
 in for it.
+
+eco3 and eco4 on r11b
+---------------------
+
+Both ran ``make eco`` on r11b's final database in the r11 clone, with 4 threads, the frozen stages'
+stamps refreshed by hand after each pull, since only the closure stage's scripts had changed.
+
+eco3 (commit 1148b6a) added the slew step: repair with any size and buffers after the footprint-bound
+repair, and the drivers of pins still over the limit sized up (8 drivers). One round, 50 minutes: setup at
+ss +0.254 ns, hold at ff +0.058 ns, 40 slew misses by its own count. Its sign-off ran until the machine ran
+out of memory and killed it, with other runs beside it, after slack, clocks, equivalence, frozen, LVS,
+gatesim and power had passed. It had failed the tap check on r11b's own cells and slew on 36 pins at ss
+(worst 1.153 ns at ``u_ratio/_15793_/B2``). That net, from ``u_ratio/numerator[1][3]``, had 0.033 pF in the
+frozen wiring with the updated rules and 0.077 pF once rerouted, and the first round does not read the
+rerouted wiring. The ECO's own checks passed withdrawn cells, changes, SRAM placement, utilization, hold
+buffers, scan shift, four-state and equivalence, and failed SRAM clock skew (FIRs a1 and a2 at +0.451
+and +0.452 ns).
+
+eco4 (commits 6b9cfc1 to 76df723, with the SRAM clock trim and a second round on slew) trimmed the clocks of
+FIRs a1 (+0.467 to -0.259 ns) and a2 (+0.483 to +0.278 ns) and ran round 1 in 37 minutes: setup at ss
++0.234 ns, hold at ff +0.059 ns, 96 instances changed or added (0.11%), 21,414 nets rerouted, 40 slew
+misses by its own count. Round 2 then sized up 6 more drivers and stopped in detailed routing on a pin
+without an access point (DRT-1231, ``u_level/trim[2]$_DFFE_PN0P_/RESET_B``, net ``net26156``), which its
+repair had not touched. Round 2 ran again with that net unwired too (``ECO_REROUTE_NETS``), by the same
+command by hand. Its result and sign-off had not finished when this record was written.

@@ -13,12 +13,12 @@ To write the views of a database that the flow did not make in its build folder,
 for the ECO) to a folder that holds it, and set ``VIEW_DONE`` (``ECO_VIEW_DONE``) empty. Otherwise make
 checks the flow's stamps first, and may run the flow or the ECO again.
 
-The views in ``views/`` come from run r10, and so does every figure on this page that names no other run.
-That run is not signed off: its sign-off verdict was SIGNOFF FAIL, on setup slack at ss (-0.244 ns), on slew
-and on clock slew. Its Liberty views were also written with the constraints' output loads, so their
-clock-to-output tables count the 20 fF load twice and lie up to 75 ps high at ss (see Timing views). No ECO
-views are committed yet. The views will be rebuilt from the signed-off database, and the figures will change
-with them. Use r10 to plan the top, not to sign it off.
+The views in ``views/`` come from run r12, exported by ``make views_export`` before that run's sign-off,
+which compared them with the ones it had just built (rebuilt). Figures on this page that name no other run
+are from run r10 and will change with the next database. r12 is not signed off: its verdict was SIGNOFF FAIL
+on one group, electrical (slew on one clock trunk wire and the load on one SRAM output), while setup, hold,
+clocks, DRC and LVS passed (``runs/r12-closed.rst``). No ECO views are committed yet. Use r12 to plan the
+top, not to sign it off.
 
 Pins and edges
 --------------
@@ -234,6 +234,11 @@ off.
      - tt
      - ff
      - Result
+   * - r12, in ``views/``
+     - -6.6
+     - -5.2
+     - -4.3
+     - Pass
    * - r11
      - -6.3
      - -4.8
@@ -244,7 +249,7 @@ off.
      - -4.4
      - -3.5
      - Pass
-   * - r10, in ``views/``, written with the output loads
+   * - r10, written with the output loads
      - +75.1
      - +44.8
      - +32.6
@@ -326,7 +331,7 @@ What the views were checked against
      - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
        tree value against the block's own timing without derates, from the routed database with that
        corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
-     - Pass on r11 and on the r11 ECO. The r10 views in ``views/`` fail, by the output load counted twice
+     - Pass on r12 (``views/``), r11 and the r11 ECO. The r10 views failed, by the output load counted twice
    * - Liberty, each corner
      - One corner loaded, no driving cell or output load left and a Liberty cell for every cell, checked in
        the session that writes it

@@ -187,5 +187,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r12-closed.rst
+   * - r12b
+     - r12's routed database, closure stage of fef262a
+     - closure round 2, stopped (hold -0.584 ns at ss after round 1, from a clock repeater)
+     - +0.301
+     - 0
+     - -0.222
+     - 0 (after 21 rounds)
+     - n/a
+     - 695,103
+     - 73,817
+     - r12-closed.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

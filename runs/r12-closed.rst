@@ -116,10 +116,24 @@ The causes:
 - Capacitance. The SRAM's read data net ``net3725`` runs from ``dout0[25]`` of average buffer 2 to its
   capture register's buffer; the closure stage's repair found it and cannot resize a macro.
 
-Both now get a buffer in the closure stage (``flow/tcl/long_net_buffers.tcl``): a ``buf_4`` beside an
-SRAM output pin over its limit, and a ``clkbuf_8`` halfway to the far loads of such a clock wire. On r12's
-final database with its sign-off parasitics, in a session of its own, that left no capacitance miss and
-0.09 ns at the two repeaters' inputs, with the new nets not yet extracted.
+The closure stage now puts a ``buf_4`` beside an SRAM output pin over its limit
+(``flow/tcl/long_net_buffers.tcl``). On r12's final database with its sign-off parasitics, in a session of
+its own, that left no capacitance miss. The clock wire stays open.
+
+r12b
+----
+
+Run r12b took r12's routed database through the closure stage of commit fef262a, which also put a
+``clkbuf_8`` halfway between a clock net's driver and the centre of its loads over 300 um away, wherever
+those loads exceeded the slew limit. It ran the final stage's commands by hand in a clone of its own, on a
+copy of r12's build folder, with 8 threads. The stage buffered ``net3725`` at its SRAM pin and moved three
+loads of ``clknet_1_1_0_core_clk`` (the two MAC gate repeaters and ``u_average/u_sum_gate/delaybuf_0``) to a
+repeater at (1912, 1255) um. On placement estimates for the new nets, repair left hold at ff +0.053 ns;
+once rerouted and extracted, round 1 ended at -0.584 ns of hold at ss and -0.222 ns at ff, with setup at ss
++0.301 ns. Round 2 found the repeater's output still over the slew limit, since the three loads lie in
+different directions, and added a second repeater, so the run was stopped there. The clock repeater is
+taken out of the stage again (commit d638cc2). A fix would give each far load its own repeater halfway to
+it and be judged on extracted wiring; it has not been tried.
 
 The project's checks: floorplan, scan shift, four-state, hold buffers and SRAM clock skew passed
 as did the capacitance margin (+0.301 ns with the kit's rules, +0.008 ns with met1 to met3 capacitance x 1.12), the views against the block's timing (largest difference 6.6 ps at ss) and the bench with assertions. The layout is in ``r12-final.png``.

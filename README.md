@@ -14,8 +14,9 @@ hold with +0.091 ns in both modes, the tap check, clock slew and port skew, DRC,
 equivalence, the RTL comparison, crossings, the bench on both netlists, power (183 mW), IR drop (0.44%)
 and the comparison of the committed views with the ones just built. It missed one group, electrical: slew
 of 0.781 ns against 0.75 on one clock trunk wire (8 pins), and 49 fF against 27.6 on one SRAM output pin.
-The closure stage now buffers both kinds of net (commit fef262a), which has not finished a sign-off run
-when this was written. The kit-update ECO has run and been signed off on r11b only, not on r12
+The closure stage now buffers such SRAM outputs (commit d638cc2), which no run has signed off yet. A
+clock buffer halfway along the trunk wire, tried in run r12b, cost 0.58 ns of hold once extracted and was
+taken out again, so the clock wire stays open. The kit-update ECO has run on r11b only, not on r12
 (`doc/kit_update.rst`).
 
 ## Targets and results
@@ -59,7 +60,9 @@ Every miss of the last whole sign-off run stands in `signoff/pending` with its f
 
 - Electrical, the one group that r12 failed: slew on the trunk wire from `clkbuf_1_1_0_core_clk` to two FIR
   gates' clock repeaters 1 mm away (0.781 ns, limit 0.75), and the load on one SRAM output (49 fF, limit
-  27.6). The closure stage now buffers both (commit fef262a). Run r12b takes r12's routed database through the corrected stage; it had not finished its sign-off when this was written.
+  27.6). The closure stage now buffers SRAM outputs over their limit (commit d638cc2), not yet run in a
+  whole flow. A clock buffer halfway along the trunk wire (run r12b) cost 0.58 ns of hold at ss once
+  extracted and was taken out; giving each far load its own repeater has not been tried.
 - The setup margin for the kit update: +0.301 ns at ss with the kit's rules (target +0.3), but only
   +0.008 ns with met1 to met3 capacitance raised by 12% (r11: +0.189 ns). The target asks for the figure to
   be recorded; it is not read further here.
@@ -97,7 +100,7 @@ runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
 rules, repairs clock slew at register and SRAM clock pins, trims each SRAM's clock where a port 0 register
-stands over 0.25 ns from it, buffers SRAM outputs and clock wires still over their limits, repairs slew,
+stands over 0.25 ns from it, buffers SRAM outputs still over their capacitance limit, repairs slew,
 capacitance, setup and hold against the func constraints, legalizes only new and resized cells, reroutes
 the changed nets, repairs antennas and fills; a second round runs where the first still misses setup or
 hold. On r12 its setup figure came within 2 ps of sign-off's (`runs/r12-closed.rst`).

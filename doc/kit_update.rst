@@ -13,7 +13,7 @@ capacitance, setup and hold on the frozen wiring extracted with the updated rule
 resized cells, reroutes the nets whose pins changed or moved, repairs antennas and fills. Slew left after
 repair within each cell's footprint is repaired with any size and with buffers, and the drivers of pins
 still over the limit are sized up. Each SRAM's clock is trimmed where a port 0 register stands over 0.25 ns
-from it, and SRAM outputs and clock wires still over their limits get a buffer, as in the closure stage.
+from it, and SRAM outputs still over their capacitance limit get a buffer, as in the closure stage.
 Where the result still misses setup or hold, or slew or capacitance, a second round runs on it. The
 specification counts changes over the frozen database's placed standard cells without fill, decap and
 taps, and they must stay under 8% beyond the replacements (``make own_eco_changes``).

@@ -28,7 +28,7 @@ On r11b
 -------
 
 The ECO has not run on r12. The figures below come from run r11b's final database, with the ECO scripts
-of commit 6b9cfc1 and later (runs eco3 and eco4 in ``runs/eco-trial.rst``), 4 threads, extracted with the
+of commit 76df723, before the SRAM output buffers (run eco4 in ``runs/eco-trial.rst``), 4 threads, extracted with the
 updated rules, in mode ``func``.
 
 .. list-table::

@@ -52,7 +52,7 @@ The RTL is frozen at commit ce047dc, after the ratio unit's last pipeline change
 it: 73,817 synthesized cells of 695,103 um2 and SRAMs of 2,470,081 um2 fill a core of 7,026,619 um2 to 45%,
 which gives a die of 3,163 x 2,259 um (7.15 mm2), now a locked goal of the specification.
 `scripts/check_floorplan.py` fails on any other die. A later RTL change needs a reason from a report, a
-review or a failing test. The checks on the final netlists of r08 to r11 called for none.
+review or a failing test. The checks on the final netlists of r08 to r12 called for none.
 
 ## What is open
 

@@ -54,6 +54,11 @@ updated rules, in mode ``func``.
      - +0.275
      - +3.127
      - +0.059
+   * - After round 2, on round 1's rerouted wiring
+     - +0.238
+     - +0.153
+     - +3.155
+     - +0.035
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +84,14 @@ updated rules, in mode ``func``.
    * - Nets rerouted
      - 21,414
 
-Round 2 of eco4 stopped in detailed routing (DRT-1231) and was run again by hand with the net named in the
-error unwired as well. Its figures and the ECO's sign-off on r11b had not finished when this note was
-written; eco3, one round with the slew step but no clock trim, passed slack, clocks, equivalence, frozen,
-LVS, gatesim and power in its sign-off before the machine ran out of memory, and had failed taps (r11b's
-own cells) and slew on 36 pins at ss (worst 1.153 ns), the misses that the second round on slew now
-addresses.
+Round 2 repaired the slew of the rerouted wiring (6 more drivers sized up), changed 168 more nets and
+left the ECO at 84 instances resized and 54 added beyond the replacements, 0.15% of its count. It first
+stopped in detailed routing on a pin without an access point (DRT-1231) on a net that it had not touched,
+and ran again by hand with that net unwired as well (``ECO_REROUTE_NETS``). ``make eco_signoff`` on the
+result, at 12 threads: its sign-off passed 27 groups, among them slack, electrical (no slew or capacitance miss
+left), clocks, equivalence, frozen, LVS, antennas, routing, gatesim, power and IR, and failed placement on
+r11b's own cells 26 um from a tap, which r12's placement fixes. The RTL comparison and rebuilt stood open on
+their pending rows. DRC and the ECO's own checks had not finished when this note was written.
 
 Hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
 ``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (eco3). The RTL comparison of sign-off fails on

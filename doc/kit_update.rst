@@ -88,7 +88,7 @@ Round 2 repaired the slew of the rerouted wiring (6 more drivers sized up), chan
 left the ECO at 84 instances resized and 54 added beyond the replacements, 0.15% of its count. It first
 stopped in detailed routing on a pin without an access point (DRT-1231) on a net that it had not touched,
 and ran again by hand with that net unwired as well (``ECO_REROUTE_NETS``). ``make eco_signoff`` on the
-result, at 12 threads: its sign-off passed 27 groups, among them slack, electrical (no slew or capacitance miss
+result, at 12 threads: its sign-off had passed 25 groups, among them slack, electrical (no slew or capacitance miss
 left), clocks, equivalence, frozen, LVS, antennas, routing, gatesim, power and IR, and failed placement on
 r11b's own cells 26 um from a tap, which r12's placement fixes. The RTL comparison and rebuilt stood open on
 their pending rows. DRC and the ECO's own checks had not finished when this note was written.

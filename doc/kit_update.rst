@@ -88,10 +88,14 @@ Round 2 repaired the slew of the rerouted wiring (6 more drivers sized up), chan
 left the ECO at 84 instances resized and 54 added beyond the replacements, 0.15% of its count. It first
 stopped in detailed routing on a pin without an access point (DRT-1231) on a net that it had not touched,
 and ran again by hand with that net unwired as well (``ECO_REROUTE_NETS``). ``make eco_signoff`` on the
-result, at 12 threads: its sign-off had passed 25 groups, among them slack, electrical (no slew or capacitance miss
-left), clocks, equivalence, frozen, LVS, antennas, routing, gatesim, power and IR, and failed placement on
-r11b's own cells 26 um from a tap, which r12's placement fixes. The RTL comparison and rebuilt stood open on
-their pending rows. DRC and the ECO's own checks had not finished when this note was written.
+result, at 12 threads: SIGNOFF FAIL with 27 groups passing, among them slack, electrical (no slew or capacitance miss left),
+clocks, equivalence, frozen, DRC, LVS, antennas, routing, gatesim, power and IR. It failed placement on
+r11b's own cells 26 um from a tap, which r12's placement fixes, and the RTL comparison and rebuilt stood
+open on their pending rows. The ECO's own checks passed withdrawn cells, changes, SRAM placement,
+utilization, hold buffers, scan shift, four-state and equivalence, and failed SRAM clock skew: the
+coefficient SRAM's registers stand -0.444 ns from its clock at ss, since round 1's clock slew repair put a
+repeater on its ``clk0`` and the trim can only delay a clock further. The views check had not finished
+when this note was written.
 
 Hold-buffer area was 0.88% of the cell area on r11b and 0.97% after the ECO, where the 834
 ``dlygate4sd3_1`` hold buffers became ``clkdlybuf4s50_2`` (eco3). The RTL comparison of sign-off fails on

@@ -127,6 +127,7 @@ misses by its own count. Round 2 then sized up 6 more drivers and stopped in det
 without an access point (DRT-1231, ``u_level/trim[2]$_DFFE_PN0P_/RESET_B``, net ``net26156``), which its
 repair had not touched. Round 2 ran again with that net unwired too (``ECO_REROUTE_NETS``), by the same
 command by hand (29 minutes): setup at ss +0.238 ns, hold at ff +0.035 ns, 84 resized and 54 added in all
-(0.15%). ``make eco_signoff`` at 12 threads had then passed 25 groups, electrical among them, failed
-placement (r11b's own tap fault) and left rtl and rebuilt open on their pending rows; DRC and the own
-checks had not finished when this record was written.
+(0.15%). ``make eco_signoff`` at 12 threads then gave SIGNOFF FAIL with 27 groups passing, DRC and electrical
+among them; failed: placement (r11b's own tap fault); open: rtl and rebuilt on their pending rows. The own
+checks passed all but SRAM clock skew (coefficient SRAM at -0.444 ns, behind round 1's clock slew
+repeater on its ``clk0``); the views check had not finished when this record was written.

@@ -44,7 +44,7 @@ Figures are from run r12 unless another source is named.
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12 |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12 |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12 |
-| Kit-update ECO | not run on r12. On r11b (eco4, two rounds): 6,012 instances replaced, 0.15% changed beyond them, setup +0.238 ns at ss; sign-off had passed 25 groups, slack and electrical among them, failed placement on r11b's own tap fault, rtl and rebuilt open; DRC and own checks unfinished | ECO sign-off, r11b (`doc/kit_update.rst`) |
+| Kit-update ECO | not run on r12. On r11b (eco4, two rounds): 6,012 instances replaced, 0.15% changed beyond them, setup +0.238 ns at ss; sign-off FAIL with 27 groups passing, slack, electrical and DRC among them, failed only placement on r11b's own tap fault, rtl and rebuilt open; own checks pass but SRAM clock skew (coefficient SRAM -0.444 ns) | ECO sign-off, r11b (`doc/kit_update.rst`) |
 
 ## RTL freeze
 

@@ -189,7 +189,7 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
 # the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
 # no mode has.
-CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl sram_clock_trim.tcl long_net_buffers.tcl eco_extract.tcl row_taps.tcl global_route_setup.tcl padding.tcl)
+CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl clock_trunk_split.tcl sram_clock_trim.tcl long_net_buffers.tcl eco_extract.tcl row_taps.tcl global_route_setup.tcl padding.tcl)
 OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
   ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \

@@ -45,7 +45,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_RULES = ECO_RULES_SLOW=$(ECO_KIT)/kit/rules.openrcx.sky130A.max.calibre \
   ECO_RULES_FAST=$(ECO_KIT)/kit/rules.openrcx.sky130A.min.calibre
 
-ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl sram_clock_trim.tcl long_net_buffers.tcl eco_extract.tcl row_taps.tcl global_route_setup.tcl padding.tcl) \
+ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl clock_trunk_split.tcl sram_clock_trim.tcl long_net_buffers.tcl eco_extract.tcl row_taps.tcl global_route_setup.tcl padding.tcl) \
   $(addprefix scripts/,kit_update.py check_kit_update.py scale_rc_rules.py) $(FLOW_SDC)
 
 .PHONY: eco

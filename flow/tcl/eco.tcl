@@ -35,6 +35,20 @@ proc electrical {} {
   puts "max slew violations [sta::max_slew_violation_count], max capacitance [sta::max_capacitance_violation_count]"
 }
 
+# Read the frozen wiring's extraction over the estimates, then estimate again the nets whose pins an
+# edit here changed, since the extraction holds their old wiring
+set estimated_nets {}
+proc read_frozen_extraction {} {
+  if {$::routed} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::results/eco_frozen_$corner.spef
+    }
+  }
+  foreach name $::estimated_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+
 proc worst_slacks {label} {
   set slacks {}
   foreach corner {slow fast} {
@@ -242,11 +256,7 @@ if {!([info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND))} {
 # repeaters for bare pins (r08: buf_1 on 0.13 pF once routed, 1.2 ns lost at ss). Estimates from the
 # global routes give many frozen nets no wire here, and repair stops on them (RSZ-0074).
 estimate_parasitics -placement
-if {$routed} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/eco_frozen_$corner.spef
-  }
-}
+read_frozen_extraction
 
 # Time the swapped design before repair
 step "timing the swapped design"
@@ -311,6 +321,7 @@ dict for {driver pins} $groups {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
     -location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]] \
     -buffer_name ${base}_slewrep -net_name ${base}_slewnet
+  lappend estimated_nets ${base}_slewnet [[[sta::sta_to_db_pin [get_pins $driver/X]] getNet] getName]
   utl::report "$count clock pins of $driver on a repeater, first [get_full_name [lindex $pins 0]]"
 }
 foreach net [$block getNets] {
@@ -318,11 +329,14 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
-if {$routed} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/eco_frozen_$corner.spef
-  }
-}
+read_frozen_extraction
+
+# Split the clock nets whose loads read over the constraints' 0.75 ns slew limit (set_max_transition in
+# the common constraints), less the margin that repair keeps
+set trunk_slew_limit [expr {0.75 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+step "splitting clock nets over $trunk_slew_limit ns"
+source $::env(FLOW_TCL)/clock_trunk_split.tcl
+lappend estimated_nets {*}[split_clock_trunks $trunk_slew_limit {estimate_parasitics -placement; read_frozen_extraction}]
 
 step "trimming the SRAM clocks"
 source $::env(FLOW_TCL)/sram_clock_trim.tcl
@@ -332,12 +346,8 @@ set long_jobs [long_net_jobs]
 
 # Buffering and repair need an estimate of every new net (EST-0104); the extraction is read again over it
 estimate_parasitics -placement
-buffer_long_nets $long_jobs
-if {$routed} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/eco_frozen_$corner.spef
-  }
-}
+lappend estimated_nets {*}[buffer_long_nets $long_jobs]
+read_frozen_extraction
 
 # Repair slew and capacitance to the given margin, then setup and hold at both corners, with the
 # moves that ECO_TIMING_ARGS leaves

@@ -2,9 +2,8 @@
 
 # Repair leaves an SRAM output over its pin's capacitance limit alone, since no macro can be resized: in
 # r12 an average buffer's dout0[25] drove 49 fF against 27.6. Read the violators on the extraction
-# first, then put a buffer beside each such pin. Clock wires over the slew limit are left to the clock
-# tree: a clock buffer halfway to a trunk net's far loads, tried in r12b, cost 0.6 ns of hold at ss once
-# extracted and left the far loads over the limit.
+# first, then put a buffer beside each such pin. Clock nets over the slew limit are split beforehand
+# (clock_trunk_split.tcl).
 proc violators {kind} {
   sta::redirect_string_begin
   report_check_types -$kind -violators
@@ -51,12 +50,16 @@ proc long_net_jobs {} {
   return $jobs
 }
 
+# Returns the nets whose pins changed, both sides of each buffer
 proc buffer_long_nets {jobs} {
+  set changed {}
   foreach job $jobs {
     lassign $job kind name pins x y
     set base [string map {/ _ [ _ ] _ $ _ \\ {}} $name]
     insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
       -buffer_name ${base}_outbuf -net_name ${base}_outnet
     utl::report "Buffered $name at its SRAM pin, at [format {%.0f %.0f} $x $y]"
+    lappend changed $name ${base}_outnet
   }
+  return $changed
 }

@@ -340,6 +340,7 @@ lappend estimated_nets {*}[split_clock_trunks $trunk_slew_limit {estimate_parasi
 
 step "trimming the SRAM clocks"
 source $::env(FLOW_TCL)/sram_clock_trim.tcl
+trim_sram_clocks $trunk_slew_limit
 step "buffering SRAM outputs over their capacitance limit"
 source $::env(FLOW_TCL)/long_net_buffers.tcl
 set long_jobs [long_net_jobs]

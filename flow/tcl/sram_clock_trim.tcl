@@ -104,9 +104,77 @@ proc remove_clock_delay {buffer delay} {
   [$buffer findITerm A] connect $parent
 }
 
+# Where the SRAM's clock lags its registers by more than the limit, no delay can help: on the ECO of
+# r11b a clock slew repeater at the coefficient SRAM's clk0 left its registers -0.444 ns from the clock.
+# The head of the SRAM's own buffer chain (the buffers that drive one load each, from clk0 back to the
+# tree) then takes its input one tree level up, from the input of the tree buffer that feeds it, where
+# that buffer does not invert, that brings the registers nearer, and the upper net's loads stay within
+# the slew limit that the clock split keeps.
+proc chain_head {macro} {
+  set net [[$macro findITerm clk0] getNet]
+  set head ""
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]} {
+      break
+    }
+    set head $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $head
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+# The tree net one level above the head of the SRAM's own chain, or "" where there is none
+proc upper_tap {macro} {
+  set head [chain_head $macro]
+  if {$head eq ""} {
+    return ""
+  }
+  set input [$head findITerm A]
+  set tree_net [$input getNet]
+  set tree_buffer ""
+  foreach other [$tree_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set tree_buffer [$other getInst]
+    }
+  }
+  if {$tree_buffer eq "" || ![regexp {__clkbuf_\d+$} [[$tree_buffer getMaster] getName]]} {
+    return ""
+  }
+  return [list $input $tree_net [[$tree_buffer findITerm A] getNet]]
+}
+proc move_tap {tap where} {
+  lassign $tap input tree_net upper
+  $input disconnect
+  $input connect [expr {$where eq "up" ? $upper : $tree_net}]
+  estimate_nets [list $tree_net $upper]
+}
+
 # Trim every SRAM in a procedure of its own, since the ECO script that sources this file keeps its
 # state in global variables
-proc trim_sram_clocks {} {
+proc trim_sram_clocks {upper_slew_limit} {
   set trim_limit 0.25
   set trim_slew_limit 0.22
   set trim_delays {none clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
@@ -126,39 +194,66 @@ proc trim_sram_clocks {} {
       continue
     }
 
-    # Try each delay cell with each drive, and keep the best that meets the clock pin's slew limit
+    # Try each delay cell with each drive, from the chain's own tap and, where the SRAM's clock lags,
+    # from one level up; keep the best that meets the clock pin's slew limit and the upper net's
     set original [$buffer getMaster]
-    set best [list none $original]
+    set best [list stay none $original]
     set best_skew $start
-    foreach delay_cell $trim_delays {
-      set delay ""
-      if {$delay_cell ne "none"} {
-        set delay [add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]]
-      }
-      foreach size {4 8 16} {
-        set master [[ord::get_db] findMaster ${base}_$size]
-        if {$master eq "NULL"} {
-          continue
-        }
-        $buffer swapMaster $master
-        set skew [sram_worst_skew $macro $registers]
-        set slew [get_property [get_pins [$macro getName]/clk0] slew_max]
-        if {$slew <= $trim_slew_limit && abs($skew) < abs($best_skew) - 0.01} {
-          set best [list $delay_cell $master]
-          set best_skew $skew
-        }
-      }
-      if {$delay ne ""} {
-        remove_clock_delay $buffer $delay
+    set taps [list stay]
+    set tap ""
+    if {$start < -$trim_limit} {
+      set tap [upper_tap $macro]
+      if {$tap ne ""} {
+        lappend taps up
       }
     }
-    lassign $best delay_cell master
+    foreach where $taps {
+      if {$where eq "up"} {
+        move_tap $tap up
+      }
+      foreach delay_cell $trim_delays {
+        set delay ""
+        if {$delay_cell ne "none"} {
+          set delay [add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]]
+        }
+        foreach size {4 8 16} {
+          set master [[ord::get_db] findMaster ${base}_$size]
+          if {$master eq "NULL"} {
+            continue
+          }
+          $buffer swapMaster $master
+          set skew [sram_worst_skew $macro $registers]
+          set slew [get_property [get_pins [$macro getName]/clk0] slew_max]
+          if {$where eq "up" && [net_worst_slew [lindex $tap 2]] > $upper_slew_limit} {
+            continue
+          }
+          if {$slew <= $trim_slew_limit && abs($skew) < abs($best_skew) - 0.01} {
+            set best [list $where $delay_cell $master]
+            set best_skew $skew
+          }
+        }
+        if {$delay ne ""} {
+          remove_clock_delay $buffer $delay
+        }
+      }
+      if {$where eq "up"} {
+        move_tap $tap stay
+      }
+    }
+    lassign $best where delay_cell master
+    set tapped ""
+    if {$where eq "up"} {
+      move_tap $tap up
+      set tapped ", tapped one level up on [[lindex $tap 2] getName]"
+      if {[info exists ::estimated_nets]} {
+        lappend ::estimated_nets [[lindex $tap 1] getName] [[lindex $tap 2] getName]
+      }
+    }
     $buffer swapMaster $master
     if {$delay_cell ne "none"} {
       add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]
     }
-    utl::report [format "%s/clk0: %d registers, worst %+.3f ns, %s as %s after %s, worst now %+.3f ns" \
-      [$macro getName] [llength $registers] $start [$buffer getName] [$master getName] $delay_cell $best_skew]
+    utl::report [format "%s/clk0: %d registers, worst %+.3f ns, %s as %s after %s%s, worst now %+.3f ns" \
+      [$macro getName] [llength $registers] $start [$buffer getName] [$master getName] $delay_cell $tapped $best_skew]
   }
 }
-trim_sram_clocks

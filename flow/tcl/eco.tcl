@@ -146,6 +146,8 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# The slew limit of the common constraints' set_max_transition
+set sdc_slew_limit 0.75
 
 # Record the frozen design's cells, places and connections
 set start [dict create]
@@ -331,9 +333,9 @@ foreach net [$block getNets] {
 }
 read_frozen_extraction
 
-# Split the clock nets whose loads read over the constraints' 0.75 ns slew limit (set_max_transition in
-# the common constraints), less the margin that repair keeps
-set trunk_slew_limit [expr {0.75 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+# Split the clock nets whose loads read over the constraints' slew limit, less the margin that repair
+# keeps
+set trunk_slew_limit [expr {$sdc_slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 step "splitting clock nets over $trunk_slew_limit ns"
 source $::env(FLOW_TCL)/clock_trunk_split.tcl
 lappend estimated_nets {*}[split_clock_trunks $trunk_slew_limit {estimate_parasitics -placement; read_frozen_extraction}]
@@ -383,50 +385,58 @@ repair_design {*}$design_args -match_cell_footprint -verbose
 # of slew at ss against 0.75.
 if {[info exists ::env(ECO_FREE_DESIGN_REPAIR)] && $::env(ECO_FREE_DESIGN_REPAIR) eq "1"} {
   repair_design {*}$design_args -verbose
+}
 
-  # Size up the drivers of pins still over the slew limit. With extracted parasitics repair_design
-  # left 7 such nets unrepaired on the ECO of r11b, each driven by a drive-1 scan flop.
-  for {set round 1} {$round <= 2} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set report [sta::redirect_string_end]
-    set drivers [dict create]
-    foreach line [split $report "\n"] {
-      if {![string match "*VIOLATED*" $line]} {
-        continue
-      }
-      if {![regexp {^\s*(\S+)\s} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        continue
-      }
-      set driver [pin_driver $pin]
-      if {$driver ne "" && ![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]} {
-        dict set drivers [$driver getName] $driver
-      }
+# Size up the drivers of standard-cell pins still over the slew limit less the repair margin. With
+# extracted parasitics repair_design left 7 such nets unrepaired on the ECO of r11b, each driven by a
+# drive-1 scan flop, and on r12c's closure a clkbuf_8 long-wire repeater drove 450 um of wire to a
+# result FIFO register at 0.766 ns at ss against 0.75. SRAM pins keep their own Liberty limits (0.04 ns
+# on the address pins), which no driver meets, and are left out.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
+set_max_transition [expr {$sdc_slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
+for {set round 1} {$round <= 2} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
     }
-    set sized 0
-    dict for {driver_name driver} $drivers {
-      if {![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> base size]} {
-        continue
-      }
-      foreach larger {2 4 6 8 12 16} {
-        set master [[ord::get_db] findMaster ${base}_$larger]
-        if {$larger > $size && $master ne "NULL"} {
-          $driver swapMaster $master
-          incr sized
-          break
-        }
-      }
+    if {![regexp {^\s*(\S+)\s} $line -> name]} {
+      continue
     }
-    utl::report "Slew round $round: [dict size $drivers] drivers of pins over the limit, $sized sized up"
-    if {!$sized} {
-      break
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [pin_driver $pin]
+    if {$driver ne "" && ![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]} {
+      dict set drivers [$driver getName] $driver
     }
   }
+  set sized 0
+  dict for {driver_name driver} $drivers {
+    if {![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> base size]} {
+      continue
+    }
+    foreach larger {2 4 6 8 12 16} {
+      set master [[ord::get_db] findMaster ${base}_$larger]
+      if {$larger > $size && $master ne "NULL" && [llength [get_lib_cells -quiet [$master getName]]]
+          && ![llength [lmap pattern $::env(DONT_USE_CELLS) {expr {[string match $pattern [$master getName]] ? 1 : [continue]}}]]} {
+        utl::report "Sizing up $driver_name from [[$driver getMaster] getName] to [$master getName]"
+        $driver swapMaster $master
+        incr sized
+        break
+      }
+    }
+  }
+  utl::report "Slew round $round: [dict size $drivers] drivers of pins over [expr {$sdc_slew_limit * (1.0 - $slew_margin / 100.0)}] ns, $sized sized up"
+  if {!$sized} {
+    break
+  }
 }
+set_max_transition $sdc_slew_limit [current_design]
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$::env(ECO_TIMING_ARGS) -match_cell_footprint -verbose
 unset_dont_touch $sram_nets

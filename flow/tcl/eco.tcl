@@ -407,7 +407,7 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {$pin eq "" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     set driver [pin_driver $pin]

@@ -185,7 +185,8 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # fills. Its slack came within 50 ps of sign-off's on earlier blocks ('signoff help closing', ECOs).
 # A second round runs on the first one's result where that still misses setup or hold, since the
 # rerouted nets come out longer than their estimates (r10: +0.307 ns at ss before detailed routing,
-# +0.047 after). Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
+# +0.047 after). Setup is repaired to +0.35 ns, so that the +0.3 ns that the plan keeps for the kit
+# update survives the rerouting (r12c: +0.302 ns before, +0.299 ns after). Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
 # times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
 # the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
 # no mode has.
@@ -193,7 +194,7 @@ CLOSURE_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl clock_trunk_split.
 OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
   ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \
-  ECO_TIMING_ARGS='-skip_buffer_removal' SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.05 SLEW_MARGIN=20
+  ECO_TIMING_ARGS='-skip_buffer_removal' SETUP_SLACK_MARGIN=0.35 HOLD_SLACK_MARGIN=0.05 SLEW_MARGIN=20
 CLOSURE_REROUTE_NETS ?=
 
 $(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE

@@ -434,9 +434,15 @@ the kit update slows wire-loaded gates by 3 to 6%. A buffered wire costs about 0
 of the 3 mm core gets a register stage of its own.
 
 The last repair is made on the routed design. The closure stage extracts the routed wiring with the kit's
-rules at ss and ff, repairs slew, capacitance, setup to +0.3 ns at ss and hold to +0.05 ns against the func
+rules at ss and ff, repairs slew, capacitance, setup to +0.35 ns at ss and hold to +0.05 ns against the func
 constraints, legalizes only the new and resized cells, reroutes the nets whose pins changed, repairs
-antennas and fills the rows and metal again. Where its result still misses setup or hold, a second round
+antennas and fills the rows and metal again. Setup is repaired 50 ps beyond the +0.3 ns kept for the kit
+update, since rerouting costs a few picoseconds (run r12c: +0.302 ns before, +0.299 ns after). A clock net
+whose loads read within 5% of the slew limit gets its loads over 300 um from the driver on twins of the
+driver, fed from its input and sized for the loads' arrival before the split; repair leaves clock nets
+alone, and a clock net's loads are clock buffers and gates whose branches the tree builder balanced. After
+repair, the drivers of standard-cell pins still over the slew limit less repair's 20% margin are sized up
+to the next drive. Where its result still misses setup or hold, a second round
 runs on it. On run r10 one round took setup at ss from -0.243 to +0.047 ns by its own extraction, with 21
 cells resized and 73 added.
 

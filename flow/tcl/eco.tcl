@@ -396,7 +396,15 @@ if {[info exists ::env(ECO_FREE_DESIGN_REPAIR)] && $::env(ECO_FREE_DESIGN_REPAIR
 # result FIFO register at 0.766 ns at ss against 0.75. SRAM pins keep their own Liberty limits (0.04 ns
 # on the address pins), which no driver meets, and are left out.
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
-set_max_transition [expr {$sdc_slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
+set slew_limit_margin [expr {$sdc_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set_max_transition $slew_limit_margin [current_design]
+proc pin_driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+}
 for {set round 1} {$round <= 2} {incr round} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -419,10 +427,12 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   set sized 0
+  set largest {}
   dict for {driver_name driver} $drivers {
     if {![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> base size]} {
       continue
     }
+    set done 0
     foreach larger {2 4 6 8 12 16} {
       set master [[ord::get_db] findMaster ${base}_$larger]
       if {$larger > $size && $master ne "NULL" && [llength [get_lib_cells -quiet [$master getName]]]
@@ -430,12 +440,61 @@ for {set round 1} {$round <= 2} {incr round} {
         utl::report "Sizing up $driver_name from [[$driver getMaster] getName] to [$master getName]"
         $driver swapMaster $master
         incr sized
+        set done 1
         break
       }
     }
+    if {!$done} {
+      lappend largest $driver
+    }
   }
-  utl::report "Slew round $round: [dict size $drivers] drivers of pins over [expr {$sdc_slew_limit * (1.0 - $slew_margin / 100.0)}] ns, $sized sized up"
-  if {!$sized} {
+
+  # A driver already at its largest size gets a buffer halfway to its loads over the limit that lie over
+  # 100 um away, since their wire's resistance sets their slew. On the ECO of r12c a clkbuf_16 read 0.53
+  # ns at its output and 0.87 ns at a load 500 um away.
+  set halfway 0
+  set dbu [$block getDbUnitsPerMicron]
+  set jobs {}
+  foreach driver $largest {
+    set output [[pin_driver_output $driver] getNet]
+    lassign [trunk_center $driver] driver_x driver_y
+    set far_pins {}
+    set xs 0
+    set ys 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [trunk_center [$iterm getInst]] x y
+      if {[get_property $pin slew_max] > $slew_limit_margin && abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+        lappend far_pins $pin
+        incr xs $x
+        incr ys $y
+      }
+    }
+    if {[llength $far_pins]} {
+      set count [llength $far_pins]
+      lappend jobs [list $driver [$output getName] $far_pins [expr {($driver_x + $xs / $count) / (2.0 * $dbu)}] \
+        [expr {($driver_y + $ys / $count) / (2.0 * $dbu)}]]
+    }
+  }
+  if {[llength $jobs]} {
+    # insert_buffer needs an estimate of every net (EST-0104); the extraction is read again after it
+    estimate_parasitics -placement
+    foreach job $jobs {
+      lassign $job driver output far_pins x y
+      set base [string map {/ _ [ _ ] _ $ _ \\ {}} [$driver getName]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far_pins -location [list $x $y] \
+        -buffer_name ${base}_halfway -net_name ${base}_halfnet
+      lappend estimated_nets $output ${base}_halfnet
+      utl::report [format "%d loads of %s on a buffer halfway, at %.0f %.0f" [llength $far_pins] [$driver getName] $x $y]
+      incr halfway
+    }
+    read_frozen_extraction
+  }
+  utl::report "Slew round $round: [dict size $drivers] drivers of pins over $slew_limit_margin ns, $sized sized up, $halfway buffered halfway"
+  if {!$sized && !$halfway} {
     break
   }
 }

@@ -449,13 +449,14 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
 
-  # A driver already at its largest size gets a buffer halfway to its loads over the limit that lie over
-  # 100 um away, since their wire's resistance sets their slew. On the ECO of r12c a clkbuf_16 read 0.53
-  # ns at its output and 0.87 ns at a load 500 um away.
+  # In the kit-update ECO, a driver already at its largest size gets a buffer halfway to its loads over
+  # the limit that lie over 100 um away, since their wire's resistance sets their slew. On the ECO of
+  # r12c a clkbuf_16 read 0.53 ns at its output and 0.87 ns at a load 500 um away. The closure stage of
+  # r12d ran without it, and its sign-off found no such load.
   set halfway 0
   set dbu [$block getDbUnitsPerMicron]
   set jobs {}
-  foreach driver $largest {
+  foreach driver [expr {$kit ne "" ? $largest : {}}] {
     set output [[pin_driver_output $driver] getNet]
     lassign [trunk_center $driver] driver_x driver_y
     set far_pins {}

@@ -458,6 +458,10 @@ for {set round 1} {$round <= 2} {incr round} {
   set jobs {}
   foreach driver [expr {$kit ne "" ? $largest : {}}] {
     set output [[pin_driver_output $driver] getNet]
+    # Clock nets keep the tree's own cells; the clock split above serves them
+    if {[$output getSigType] eq "CLOCK"} {
+      continue
+    }
     lassign [trunk_center $driver] driver_x driver_y
     set far_pins {}
     set xs 0

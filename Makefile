@@ -183,9 +183,10 @@ LYT_EDIT = s\#'met1.drawing : 68/20';\#'met1.drawing : 68/20';'met1.FILL : 36/28
 # The closure stage extracts the routed wiring with the kit's rules, repairs slew, capacitance, setup
 # and hold on it, legalizes only new and resized cells, reroutes the changed nets, repairs antennas and
 # fills. Its slack came within 50 ps of sign-off's on earlier blocks ('signoff help closing', ECOs).
-# A second round runs on the first one's result where that still misses setup or hold, since the
-# rerouted nets come out longer than their estimates (r10: +0.307 ns at ss before detailed routing,
-# +0.047 after). Setup is repaired to +0.35 ns, so that the +0.3 ns that the plan keeps for the kit
+# A second round runs on the first one's result where that still misses setup or hold, or leaves a
+# standard-cell pin over the slew limit or a pin over its capacitance limit, since the rerouted nets
+# come out longer than their estimates (r10: +0.307 ns at ss before detailed routing, +0.047 after;
+# r12d: a rerouted long-wire net read 0.785 ns at ss). Setup is repaired to +0.35 ns, so that the +0.3 ns that the plan keeps for the kit
 # update survives the rerouting (r12c: +0.302 ns before, +0.299 ns after). Slew is repaired to 80% of the limit, since the rerouted nets can take diodes after the repair. It
 # times the func constraints as sign-off does: with scan_en and test_mode free, as the flow times them,
 # the reset synchronizer's first stage and the scan enables read up to -1.46 ns on r10, on paths that
@@ -209,7 +210,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure_extract $(CLOSURE_ARGS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure $(CLOSURE_ARGS)
 	@echo "Closure round 1 left setup and hold (slow, fast), slew and capacitance violations: $$(cat $(RESULTS)/eco_result.txt)"
-	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0)}' $(RESULTS)/eco_result.txt; then \
+	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0 || $$5 > 0 || $$6 > 0)}' $(RESULTS)/eco_result.txt; then \
 	  cp $(RESULTS)/6_1_fill.odb $(BUILD_DIR)/closure_round1.odb; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure2_extract \
 	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb && \

@@ -35,6 +35,24 @@ proc electrical {} {
   puts "max slew violations [sta::max_slew_violation_count], max capacitance [sta::max_capacitance_violation_count]"
 }
 
+# Standard-cell pins over the constraints' slew limit. SRAM pins are left out, since they keep their
+# Liberty's own limits (0.04 ns on the address pins), which sign-off replaces by the constraints'.
+proc cell_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set misses 0
+  foreach line [split $report "\n"] {
+    if {[string match "*VIOLATED*" $line] && [regexp {^\s*(\S+)\s} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
 # Read the frozen wiring's extraction over the estimates, then estimate again the nets whose pins an
 # edit here changed, since the extraction holds their old wiring
 set estimated_nets {}
@@ -449,14 +467,14 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
 
-  # In the kit-update ECO, a driver already at its largest size gets a buffer halfway to its loads over
-  # the limit that lie over 100 um away, since their wire's resistance sets their slew. On the ECO of
-  # r12c a clkbuf_16 read 0.53 ns at its output and 0.87 ns at a load 500 um away. The closure stage of
-  # r12d ran without it, and its sign-off found no such load.
+  # A driver already at its largest size gets a buffer halfway to its loads over the limit that lie over
+  # 100 um away, since their wire's resistance sets their slew. On the ECO of r12c a clkbuf_16 read 0.53
+  # ns at its output and 0.87 ns at a load 500 um away, and on r12d's closure a buf_16 long-wire
+  # repeater read 0.785 ns at the next one.
   set halfway 0
   set dbu [$block getDbUnitsPerMicron]
   set jobs {}
-  foreach driver [expr {$kit ne "" ? $largest : {}}] {
+  foreach driver $largest {
     set output [[pin_driver_output $driver] getNet]
     # Clock nets keep the tree's own cells; the clock split above serves them
     if {[$output getSigType] eq "CLOCK"} {
@@ -643,7 +661,9 @@ if {$routed} {
 set after [worst_slacks "after the ECO"]
 electrical
 set result [open $results/eco_result.txt w]
-puts $result "$after [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+set slew_misses [cell_slew_misses]
+puts "standard-cell pins over the slew limit: $slew_misses"
+puts $result "$after $slew_misses [sta::max_capacitance_violation_count]"
 close $result
 
 # Report counts and slack, and stop on any withdrawn instance or a change over the limit

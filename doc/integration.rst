@@ -13,12 +13,11 @@ To write the views of a database that the flow did not make in its build folder,
 for the ECO) to a folder that holds it, and set ``VIEW_DONE`` (``ECO_VIEW_DONE``) empty. Otherwise make
 checks the flow's stamps first, and may run the flow or the ECO again.
 
-The views in ``views/`` come from run r12, exported by ``make views_export`` before that run's sign-off,
+The views in ``views/`` come from run r12e, exported by ``make views_export`` before that run's sign-off,
 which compared them with the ones it had just built (rebuilt). Figures on this page that name no other run
-are from run r10 and will change with the next database. r12 is not signed off: its verdict was SIGNOFF FAIL
-on one group, electrical (slew on one clock trunk wire and the load on one SRAM output), while setup, hold,
-clocks, DRC and LVS passed (``runs/r12-closed.rst``). No ECO views are committed yet. Use r12 to plan the
-top, not to sign it off.
+are from run r10 and will change with the next database. r12e met every group of the sign-off command
+(``runs/r12e-closed.rst``); the ports, pins and abstract are those of r12, whose abstract it left as it
+was. The kit-update ECO's views are written by ``make eco_views`` (Kit-update views, below).
 
 Pins and edges
 --------------
@@ -234,7 +233,12 @@ off.
      - tt
      - ff
      - Result
-   * - r12, in ``views/``
+   * - r12e, in ``views/``
+     - VIEWS_SS
+     - VIEWS_TT
+     - VIEWS_FF
+     - Pass
+   * - r12
      - -6.6
      - -5.2
      - -4.3
@@ -331,7 +335,8 @@ What the views were checked against
      - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
        tree value against the block's own timing without derates, from the routed database with that
        corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
-     - Pass on r12 (``views/``), r11 and the r11 ECO. The r10 views failed, by the output load counted twice
+     - Pass on r12e (``views/``), r12, r11 and the r11 ECO. The r10 views failed, by the output load counted
+       twice
    * - Liberty, each corner
      - One corner loaded, no driving cell or output load left and a Liberty cell for every cell, checked in
        the session that writes it

@@ -27,10 +27,12 @@ ECO_TIMING_ARGS ?= -skip_buffering -skip_pin_swap -skip_buffer_removal
 # with buffers, since a drive-1 flop has no larger size of its own footprint
 ECO_FREE_DESIGN_REPAIR ?= 1
 
-# A second round runs on the first one's result where that still misses setup or hold, or slew or
-# capacitance: on r10c the 21,534 rerouted nets took setup at ss from +0.066 ns before detailed routing
-# to -0.236 after, and on the r11b ECO a rerouted net grew from 0.033 to 0.077 pF and left 1.15 ns of
-# slew at ss. Its changes are counted from the frozen design.
+# A second round runs on the first one's result where that still misses setup or hold, or leaves a
+# standard-cell pin over the slew limit or a pin over its capacitance limit: on r10c the 21,534 rerouted
+# nets took setup at ss from +0.066 ns before detailed routing to -0.236 after, and on the r11b ECO a
+# rerouted net grew from 0.033 to 0.077 pF and left 1.15 ns of slew at ss. A third runs on the second's
+# result where that still misses: on r12e, round 1 left 53 pins over the slew limit and round 2, which
+# rerouted 167 nets, left 4. Each round's changes are counted from the frozen design.
 
 # Frozen nets to rewire as well, where the detailed router stopped on one of their pins (DRT-1231)
 ECO_REROUTE_NETS ?=
@@ -65,7 +67,8 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	$(ECO_ORFS) synth
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/synth.v
 	@echo "Running the ECO on $(BUILD_DIR)/final.odb in $(ECO_DIR)"
-	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v \
+	  $(ECO_DIR)/eco_round1.odb $(ECO_DIR)/eco_round2.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  ECO_START=$(BUILD_DIR)/final.odb $(ECO_RULES)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -79,6 +82,17 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	    ECO_START=$(ECO_DIR)/eco_round1.odb $(ECO_RULES) && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco2 ECO_SECOND_ROUND=1 \
 	    ECO_START=$(ECO_DIR)/eco_round1.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_FREE_DESIGN_REPAIR=$(ECO_FREE_DESIGN_REPAIR) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
+	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
+	  echo "ECO round 2 left: $$(cat $(ECO_RESULTS)/eco_result.txt)"; \
+	fi
+	if awk '{exit !($$1 < 0 || $$2 < 0 || $$3 < 0 || $$4 < 0 || $$5 > 0 || $$6 > 0)}' $(ECO_RESULTS)/eco_result.txt && \
+	    test -e $(ECO_DIR)/eco_round1.odb; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/eco_round2.odb; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=eco3_extract \
+	    ECO_START=$(ECO_DIR)/eco_round2.odb $(ECO_RULES) && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco3 ECO_SECOND_ROUND=1 \
+	    ECO_START=$(ECO_DIR)/eco_round2.odb ECO_KIT=$(ECO_KIT) ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
 	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_FREE_DESIGN_REPAIR=$(ECO_FREE_DESIGN_REPAIR) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN); \
 	fi

@@ -198,5 +198,52 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r12-closed.rst
+   * - r12c
+     - r12's routed database, closure stage of f2dd645
+     - GDS, views, sign-off (OPEN: electrical, one long-wire pin at 0.766 ns, on the old pending row);
+       SRAM clock skew and margin checks failed
+     - +0.298
+     - 0
+     - +0.073
+     - 0 (after 21 rounds)
+     - 0
+     - 695,103
+     - 73,817
+     - r12e-closed.rst
+   * - r12d
+     - r12's routed database, closure stage of 7d0cf5b
+     - GDS, views, sign-off stopped after electrical (one rerouted long-wire pin at 0.785 ns); own checks
+       passed
+     - +0.353 (closure's)
+     - 0
+     - +0.062 (closure's)
+     - 0 (after 21 rounds)
+     - not run
+     - 695,103
+     - 73,817
+     - r12e-closed.rst
+   * - r12e
+     - r12's routed database, closure stage of 78804b5
+     - GDS, views, sign-off R12E_STAGE
+     - +0.352
+     - 0
+     - +0.062
+     - 0 (after 21 rounds)
+     - 0
+     - 695,103
+     - 73,817
+     - r12e-closed.rst
+   * - r13
+     - clean clone at f2dd645
+     - routing; synthesis netlist, floorplan, placed, clock tree and routed databases byte-identical to
+       r12's; its final stage at 78804b5 was stopped for memory
+     - as r12
+     - as r12
+     - as r12
+     - 0 (after 21 rounds)
+     - not run
+     - 695,103
+     - 73,817
+     - r12e-closed.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -5,46 +5,48 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![if_detector after routing and closure, run r12, cells coloured by unit](runs/r12-final.png)
+![if_detector after routing and closure, run r12e, cells coloured by unit](runs/r12e-final.png)
 
-The design is **not signed off**. The RTL is frozen (commit ce047dc) and passes its bench. The last whole
-sign-off, run r12, rebuilt the frozen design from synthesis (scripts of commits c0da4e7 to 76df723, see
-`runs/r12-closed.rst`) and gave SIGNOFF FAIL with 28 groups passing. It met setup at ss with +0.299 ns and
-hold with +0.091 ns in both modes, the tap check, clock slew and port skew, DRC, LVS, antennas, routing,
-equivalence, the RTL comparison, crossings, the bench on both netlists, power (183 mW), IR drop (0.44%)
-and the comparison of the committed views with the ones just built. It missed one group, electrical: slew
-of 0.781 ns against 0.75 on one clock trunk wire (8 pins), and 49 fF against 27.6 on one SRAM output pin.
-The closure stage now buffers such SRAM outputs (commit d638cc2), which no run has signed off yet. A
-clock buffer halfway along the trunk wire, tried in run r12b, cost 0.58 ns of hold once extracted and was
-taken out again, so the clock wire stays open. The kit-update ECO has run on r11b only, not on r12
-(`doc/kit_update.rst`).
+Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. The frozen design, run r12e, met every group of the
+sign-off command in its last whole run (r12e's routed database is r12's, through the closure stage of
+commit 78804b5, see `runs/r12e-closed.rst`): setup +0.352 ns at ss, hold +0.062 ns at ff, slew, clocks,
+taps, DRC, LVS, antennas, the RTL comparison, power 183 mW and IR drop 0.44%. FROZEN_VERDICT The
+project's own checks of r12e passed OWN_CHECKS. The kit-update ECO ran on r12e ECO_STATUS
+
+What is not reached: `make signoff` has not run as one command from a clean checkout. A clean clone at
+commit f2dd645 rebuilt r12's synthesis netlist and its floorplan, placed, clock tree and routed databases
+byte for byte (run r13), and r12e then ran the closure stage, the views, the sign-off and the checks of
+the current scripts on that routed database by the final stage's own commands; the whole command, ECO
+included, takes about five and a half hours at 8 threads. Release 1.0 is therefore not signed off with
+signoff's release bars; `signoff/pending` and the list below hold what stays open.
 
 ## Targets and results
 
-Figures are from run r12 unless another source is named.
+Figures are from run r12e (commit 78804b5 for the closure stage, r12's scripts before it) unless another
+source is named.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.299 ns worst setup in func and shift, extracted | signoff slack, r12 |
-| Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, r12 |
-| Hold 50 ps uncertainty, at ff | met, +0.091 ns in func and shift | signoff slack, r12 |
-| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, r12 |
-| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, r12 |
-| About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, r12 |
-| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | signoff, r12 |
-| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 49.7% utilization after routing | signoff goals, r12 |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | +0.301 ns with the kit's rules, +0.008 ns with the capacitance raised (r11: +0.335 and +0.189 ns) | `scripts/cap_margin.py`, r12 |
-| Static IR drop 3% per rail, SRAMs at 5 mW | 0.44% at tt, 183 mW on the workload | signoff ir and power, r12 |
-| Slew 0.75 ns, pin capacitance | 8 pins over on one clock trunk wire, worst 0.781 ns; one SRAM output at 49 fF against 27.6 (r11b: 23 pins, 0.788 ns) | signoff electrical, r12 |
-| Clock slew 150 ps at tt | met, worst 125 ps | signoff clocks, r12 |
-| Taps within 15 um, LVS | met, worst 13.8 um; LVS clean | signoff placement and lvs, r12 |
-| DRC | clean | signoff drc, r12 |
-| SRAM clock within 0.3 ns of its registers | met, worst -0.291 ns at ss (r11b: +0.455 ns) | `scripts/sram_clock_skew.py`, r12 |
-| Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, r12 |
-| Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12 |
-| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12 |
-| Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12 |
-| Kit-update ECO | not run on r12. On r11b (eco4, two rounds): 6,012 instances replaced, 0.15% changed beyond them, setup +0.238 ns at ss; sign-off FAIL with 27 groups passing, slack, electrical and DRC among them, failed only placement on r11b's own tap fault, rtl and rebuilt open; own checks pass but SRAM clock skew (coefficient SRAM -0.444 ns) | ECO sign-off, r11b (`doc/kit_update.rst`) |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.352 ns worst setup in func, extracted | signoff slack, r12e |
+| Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, r12e |
+| Hold 50 ps uncertainty, at ff | met, +0.062 ns in func and shift | signoff slack, r12e |
+| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, r12e |
+| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, r12e |
+| About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, r12e |
+| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | signoff, r12e |
+| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 49.7% utilization after routing | signoff goals, r12e |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | +0.353 ns with the kit's rules, +0.080 ns with the capacitance raised (r12: +0.301 and +0.008 ns) | `scripts/cap_margin.py`, r12e |
+| Static IR drop 3% per rail, SRAMs at 5 mW | 0.44% at tt, 183 mW on the workload | signoff ir and power, r12e |
+| Slew 0.75 ns, pin capacitance | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (r12: 8 pins over, 0.781 ns) | signoff electrical, r12e |
+| Clock slew 150 ps at tt | met, worst 125 ps | signoff clocks, r12e |
+| Taps within 15 um, LVS | met, worst 13.8 um; LVS clean | signoff placement and lvs, r12e |
+| DRC | clean | signoff drc, r12e |
+| SRAM clock within 0.3 ns of its registers | met, worst -0.291 ns at ss | `scripts/sram_clock_skew.py`, r12e |
+| Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, r12e |
+| Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
+| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
+| Hand-off views match the block's timing within 20 ps | VIEWS_FIGURES | `make views_check`, r12e |
+| Kit-update ECO | ECO_ROW | ECO sign-off (`doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -56,24 +58,19 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 
 ## What is open
 
-Every miss of the last whole sign-off run stands in `signoff/pending` with its figure. In short:
+`signoff/pending` lists what the sign-off command still finds open; the project's own weaknesses follow.
 
-- Electrical, the one group that r12 failed: slew on the trunk wire from `clkbuf_1_1_0_core_clk` to two FIR
-  gates' clock repeaters 1 mm away (0.781 ns, limit 0.75), and the load on one SRAM output (49 fF, limit
-  27.6). The closure stage now buffers SRAM outputs over their limit (commit d638cc2), not yet run in a
-  whole flow. A clock buffer halfway along the trunk wire (run r12b) cost 0.58 ns of hold at ss once
-  extracted and was taken out; giving each far load its own repeater has not been tried.
-- The setup margin for the kit update: +0.301 ns at ss with the kit's rules (target +0.3), but only
-  +0.008 ns with met1 to met3 capacitance raised by 12% (r11: +0.189 ns). The target asks for the figure to
-  be recorded; it is not read further here.
-- The kit-update ECO has not run on r12. On r11b it is not signed off (`doc/kit_update.rst`), and the RTL
-  comparison of sign-off fails on every ECO netlist, which the project takes for a fault of the tool, with
-  its own equivalence proof standing in.
-- `make signoff` has not run as a whole, with the frozen design and the ECO side by side, from a clean
-  checkout. r12 ran its frozen half with `make frozen_signoff` after `make views_export`.
-- Release 1.0 is not made, since neither configuration is signed off.
+- The kit-update ECO on r12e: ECO_OPEN
+- `make signoff` has not run as one command from a clean checkout (above). Its parts ran on r12e's
+  database in clones of their own, by the final stage's own commands.
+- The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
+- Signoff's bench check builds the bench without the RTL's assertions; `make assertions` stands in
+  (pending row with a 'tool:' reason).
 - The SRAM clock skew check follows port 0 only, and the plan's review rows DR15 to DR23 name further
   weaknesses of the floorplan and clock tree changes (`doc/design_review.rst`).
+- The closure stage splits a clock net only near the slew limit, and its twins reach their loads 0.25 to
+  0.33 ns earlier than the driver they stand beside did (placement estimate); on r12e that moved the
+  MAC gates of FIRs a2 and b2 and the sum gate of the averaging unit, with hold at ff left at +0.062 ns.
 
 ## Using it
 
@@ -99,11 +96,14 @@ default; the runs in `runs/` used 4 to 8) and `BUILD` the build folder (`build/i
 runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
-rules, repairs clock slew at register and SRAM clock pins, trims each SRAM's clock where a port 0 register
-stands over 0.25 ns from it, buffers SRAM outputs still over their capacitance limit, repairs slew,
-capacitance, setup and hold against the func constraints, legalizes only new and resized cells, reroutes
-the changed nets, repairs antennas and fills; a second round runs where the first still misses setup or
-hold. On r12 its setup figure came within 2 ps of sign-off's (`runs/r12-closed.rst`).
+rules, repairs clock slew at register and SRAM clock pins, splits a clock net within 5% of the slew limit
+onto twin drivers for its far loads, trims each SRAM's clock where a port 0 register stands over 0.25 ns
+from it, buffers SRAM outputs still over their capacitance limit, repairs slew, capacitance, setup (to
++0.35 ns at ss) and hold against the func constraints, sizes up the drivers of pins still over 80% of the
+slew limit or buffers their far loads halfway, legalizes only new and resized cells, reroutes the changed
+nets, repairs antennas and fills; a second round runs where the first still misses setup or hold or leaves
+a standard-cell pin over the slew limit. On r12e its setup figure came within 1 ps of sign-off's
+(`runs/r12e-closed.rst`).
 
 `make signoff` builds to GDS from a clean checkout, then runs two parts side by side. The frozen part
 builds the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`)
@@ -112,10 +112,11 @@ hold-buffer area, SRAM clock skew, the capacitance margin of the kit update, the
 block's timing and the bench with assertions. The ECO part builds the kit-update ECO and its views, runs
 `signoff run signoff/if_detector_eco.toml` and the ECO's own checks (`doc/kit_update.rst`). Every check
 runs even when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the
-GDS in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing 48, closure
-11), the views 5 minutes, the sign-off command 32 minutes (DRC most of it) and the project's checks about
-15. The ECO took 37 minutes a round on r11b at 4 threads and its sign-off about 45. `make signoff` as a
-whole, with both parts, has not yet run from a clean checkout.
+routed database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing
+48), and the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the
+sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. The ECO took ECO_TIMES
+`make signoff` as a whole, with both parts, has not yet run from a clean checkout; by these figures it takes
+about five and a half hours at 8 threads, and about 30 GB of memory while both sign-offs run.
 
 ## Layout of the repository
 

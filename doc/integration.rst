@@ -234,9 +234,9 @@ off.
      - ff
      - Result
    * - r12e, in ``views/``
-     - VIEWS_SS
-     - VIEWS_TT
-     - VIEWS_FF
+     - -6.6
+     - -5.2
+     - -4.3
      - Pass
    * - r12
      - -6.6

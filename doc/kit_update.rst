@@ -14,7 +14,10 @@ resized cells, reroutes the nets whose pins changed or moved, repairs antennas a
 repair within each cell's footprint is repaired with any size and with buffers, and the drivers of pins
 still over the limit are sized up. Each SRAM's clock is trimmed where a port 0 register stands over 0.25 ns
 from it, and SRAM outputs still over their capacitance limit get a buffer, as in the closure stage.
-Where the result still misses setup or hold, or slew or capacitance, a second round runs on it. The
+Drivers already at their largest size get a buffer halfway to their far loads over the slew limit, and
+a clock net within 5% of the limit gets twin drivers for its far loads, as in the closure stage. Where the
+result still misses setup or hold, or leaves a standard-cell pin over the slew limit or a pin over its
+capacitance limit, a second round runs on it, and a third on the second's result. The
 specification counts changes over the frozen database's placed standard cells without fill, decap and
 taps, and they must stay under 8% beyond the replacements (``make own_eco_changes``).
 
@@ -24,10 +27,99 @@ equal to the frozen database, utilization, hold-buffer area, scan shift through 
 four-state simulation, SRAM clock skew on the updated Liberty, equivalence with the frozen final netlist
 and the hand-off views. ``make eco_signoff`` runs only that part on a built frozen design.
 
+On r12e
+-------
+
+The ECO ran on r12e's final database (``runs/r12e-closed.rst``), with the scripts of commit 78804b5 for
+rounds 1 and 2 and of ebc8968 for round 3, 6 threads, by the recipe of ``make eco`` in a clone of its own
+(eco6). Slack is the ECO's own, on its extraction with the updated rules, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ns), eco6 on r12e
+     - setup ss
+     - hold ss
+     - setup ff
+     - hold ff
+     - pins over 0.75 ns
+   * - Frozen r12e, installed kit (sign-off)
+     - +0.352
+     -
+     -
+     - +0.062
+     - 0
+   * - Frozen r12e, withdrawn cells swapped, updated rules, no repair
+     - +0.073
+     - +0.351
+     - +3.141
+     - +0.067
+     -
+   * - Round 1, after repair, before detailed routing
+     - +0.349
+     - +0.351
+     - +3.141
+     - +0.067
+     -
+   * - Round 1, after rerouting 21,206 nets
+     - +0.064
+     - +0.344
+     - +3.139
+     - +0.065
+     - 53
+   * - Round 2, after rerouting 167 nets
+     - +0.247
+     - +0.489
+     - +3.126
+     - +0.061
+     - 4
+   * - Round 3, after rerouting 13 nets
+     - +0.267
+     - +0.498
+     - +3.132
+     - +0.061
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change, eco6 on r12e
+     - Instances
+   * - Replaced, drive-1 AOI and OAI to drive 2 (17 cell types)
+     - 3,970
+   * - Replaced, ``a222oi_1`` split into ``a22o_1`` and ``a21oi_2``
+     - 541, with 541 added ``a22o_1``
+   * - Replaced, ``clkbuf_1`` (470) and ``clkinv_1`` (185) to drive 2
+     - 655
+   * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns)
+     - 753
+   * - Resized by repair, the slew step and the clock steps, rounds 1 and 2
+     - 85
+   * - Added by repair (7 hold buffers in round 2), halfway buffers, clock twins and repeaters, rounds 1 and 2
+     - 35
+   * - Removed
+     - 0
+   * - Changed or added beyond the replacements, counted by the ECO over 89,785 instances, rounds 1 and 2
+     - 120, 0.13%
+   * - Nets rerouted, rounds 1 and 2
+     - 21,373
+
+Round 1 put the four ring clock pins of ``clkbuf_4_6__f_ring_clk`` over 0.22 ns on a repeater, and put
+halfway buffers on three long wires whose drivers had no larger size. Round 2 split the FIR history gates'
+delay chain net ``delaynet_4`` (0.716 ns at ss on the updated rules, within 5% of the limit) onto three
+twins; on r12c that split moved the history write registers up to 0.45 ns earlier against their SRAM
+clocks. The project's SRAM clock skew check on the ECO judges that.
+
+Round 3 left no miss by the ECO's own extraction: 87 instances resized and 38 added beyond the
+replacements, 0.14% of the 89,785 counted. The ECO's views, its sign-off with
+``signoff/if_detector_eco.toml`` and its own checks were running when this note was written; their
+results are not in it. Hold-buffer area and the slew and capacitance figures of sign-off on the ECO
+database are therefore not given here for r12e.
+
 On r11b
 -------
 
-The ECO has not run on r12. The figures below come from run r11b's final database, with the ECO scripts
+The figures below come from run r11b's final database, with the ECO scripts
 of commit 76df723, before the SRAM output buffers (run eco4 in ``runs/eco-trial.rst``), 4 threads, extracted with the
 updated rules, in mode ``func``.
 

@@ -224,7 +224,8 @@ parasitics extracted from the final layout.
      - r12e-closed.rst
    * - r12e
      - r12's routed database, closure stage of 78804b5
-     - GDS, views, sign-off R12E_STAGE
+     - GDS, views, sign-off (SIGNOFF PASS on the second run, once the stale pending row was
+       taken out); own checks passed
      - +0.352
      - 0
      - +0.062

@@ -163,7 +163,12 @@ item only::
    fail pending/*: nothing fails under the pending row if_detector:electrical: remove the row
 
 Every slew, capacitance and fanout item of the group passed. The row is taken out of ``signoff/pending``,
-and the signoff command ran again on the same database with it gone (6 threads): SIGNOFF2_RESULT
+and the signoff command ran again on the same database with it gone (6 threads): **SIGNOFF PASS**, 29 groups
+passed, lock, frozen, levels, faults and record not applicable, 38 minutes for the command, DRC most of it
+(``--record`` wrote ``runs/signoff.csv``)::
+
+   SIGNOFF PASS if_detector: 29 passed; not applicable: lock, frozen, levels, faults, record
+
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +209,7 @@ multiplier inputs (+0.352 ns and +0.358 ns) and from the NCO's frequency word to
 (+0.378 ns). The worst hold paths at ff run inside FIR a2, from its MAC gate's branch to its history
 write register (+0.062 ns, +0.091 ns): the split moved that branch 0.25 to 0.33 ns earlier.
 
-The project's checks: OWN_CHECKS_LIST The layout is in ``r12e-final.png``.
+The project's checks: floorplan and scan chains, scan shift, four-state, hold buffers (0.80%), SRAM clock skew (-0.291 ns worst at ss, the FIR history write registers at -0.043 to +0.224 ns), margin (+0.353 ns with the kit's rules, +0.080 ns with met1 to met3 capacitance x 1.12), the views against the block (6.6 ps at ss, 5.2 at tt, 4.3 at ff) and the bench with assertions all passed. The layout is in ``r12e-final.png``.
 
 Reproduction
 ------------

@@ -7,18 +7,21 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 
 ![if_detector after routing and closure, run r12e, cells coloured by unit](runs/r12e-final.png)
 
-Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. The frozen design, run r12e, met every group of the
-sign-off command in its last whole run (r12e's routed database is r12's, through the closure stage of
-commit 78804b5, see `runs/r12e-closed.rst`): setup +0.352 ns at ss, hold +0.062 ns at ff, slew, clocks,
-taps, DRC, LVS, antennas, the RTL comparison, power 183 mW and IR drop 0.44%. FROZEN_VERDICT The
-project's own checks of r12e passed OWN_CHECKS. The kit-update ECO ran on r12e ECO_STATUS
+Release 1.0 is the commit tagged `v1.0`. The frozen design, run r12e, met every group of the
+sign-off command: r12e's routed database is r12's, taken through the closure stage of commit 78804b5
+(`runs/r12e-closed.rst`), with setup +0.352 ns at ss and hold +0.062 ns at ff, no pin over its slew or
+capacitance limit, clocks, taps, DRC, LVS, antennas, the RTL comparison, power 183 mW and IR drop 0.44%.
+Its last whole sign-off gave **SIGNOFF PASS** for `if_detector` in modes func and shift, with all 29 groups passing (recorded in `runs/signoff.csv`). The project's own checks of r12e passed: floorplan and scan chains, scan shift through all
+eight chains, four-state simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns
+at ss), the setup margin for the kit update, the views against the block (6.6 ps) and the bench with
+assertions. The kit-update ECO ran three rounds on r12e (eco6): 5,919 withdrawn instances replaced, 0.14% of the instances changed or added beyond them, setup +0.267 ns at ss and hold +0.061 ns at ff with no pin over the slew limit by its own extraction with the updated rules; its sign-off and own checks had not finished when release 1.0 was made (`doc/kit_update.rst`).
 
-What is not reached: `make signoff` has not run as one command from a clean checkout. A clean clone at
-commit f2dd645 rebuilt r12's synthesis netlist and its floorplan, placed, clock tree and routed databases
-byte for byte (run r13), and r12e then ran the closure stage, the views, the sign-off and the checks of
-the current scripts on that routed database by the final stage's own commands; the whole command, ECO
-included, takes about five and a half hours at 8 threads. Release 1.0 is therefore not signed off with
-signoff's release bars; `signoff/pending` and the list below hold what stays open.
+What is not reached: `make signoff` has not run as one command from a clean checkout, so release 1.0 is not
+signed off under signoff's release bars. A clean clone at commit f2dd645 (run r13) rebuilt r12's synthesis
+netlist and its floorplan, placed, clock tree and routed databases byte for byte, and r12e then ran the
+closure stage, the views, the sign-off and the project's checks of the current scripts on that routed
+database, by the final stage's own commands in a clone of its own. `signoff/pending` and the list below
+hold what stays open.
 
 ## Targets and results
 
@@ -45,8 +48,8 @@ source is named.
 | Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, r12e |
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
-| Hand-off views match the block's timing within 20 ps | VIEWS_FIGURES | `make views_check`, r12e |
-| Kit-update ECO | ECO_ROW | ECO sign-off (`doc/kit_update.rst`) |
+| Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12e |
+| Kit-update ECO | three rounds on r12e (eco6): 5,919 replaced, 0.14% changed beyond them, setup +0.267 ns at ss, hold +0.061 ns at ff, no slew miss, by the ECO's own extraction; sign-off not finished | ECO sign-off (`doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -60,7 +63,7 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 
 `signoff/pending` lists what the sign-off command still finds open; the project's own weaknesses follow.
 
-- The kit-update ECO on r12e: ECO_OPEN
+- The kit-update ECO on r12e: its sign-off and own checks had not finished when release 1.0 was made; its views are not committed (`views/kit_update`); round 2 split the FIR history gates' delay chain net, which on r12c moved the history write registers up to 0.45 ns against their SRAM clocks, so the ECO's SRAM clock skew check is the one most at risk. The RTL comparison of signoff failed on every ECO netlist up to r11b and passed on the r12c trial; its row stays until the r12e ECO's sign-off judges it.
 - `make signoff` has not run as one command from a clean checkout (above). Its parts ran on r12e's
   database in clones of their own, by the final stage's own commands.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
@@ -114,7 +117,8 @@ block's timing and the bench with assertions. The ECO part builds the kit-update
 runs even when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the
 routed database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing
 48), and the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the
-sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. The ECO took ECO_TIMES
+sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. The ECO took 50 minutes for its first round on r12e at 6 threads (21,206 nets rerouted), 15 for the second
+and 21 for the third, and its sign-off about 50.
 `make signoff` as a whole, with both parts, has not yet run from a clean checkout; by these figures it takes
 about five and a half hours at 8 threads, and about 30 GB of memory while both sign-offs run.
 

@@ -7,7 +7,7 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 
 ![if_detector after routing and closure, run r12e, cells coloured by unit](runs/r12e-final.png)
 
-Release 1.0 is the commit tagged `v1.0`. The frozen design, run r12e, met every group of the
+Release 1.0 is commit b79578a, tagged `v1.0`. The frozen design, run r12e, met every group of the
 sign-off command: r12e's routed database is r12's, taken through the closure stage of commit 78804b5
 (`runs/r12e-closed.rst`), with setup +0.352 ns at ss and hold +0.062 ns at ff, no pin over its slew or
 capacitance limit, clocks, taps, DRC, LVS, antennas, the RTL comparison, power 183 mW and IR drop 0.44%.

@@ -15,7 +15,8 @@ repair within each cell's footprint is repaired with any size and with buffers, 
 still over the limit are sized up. Each SRAM's clock is trimmed where a port 0 register stands over 0.25 ns
 from it, and SRAM outputs still over their capacitance limit get a buffer, as in the closure stage.
 Drivers already at their largest size get a buffer halfway to their far loads over the slew limit, and
-a clock net within 5% of the limit gets twin drivers for its far loads, as in the closure stage. Where the
+a clock net over the limit gets twin drivers for its far loads, as in the closure stage (within 5% of
+the limit in eco6, which the SRAM clock skew below led to change). Where the
 result still misses setup or hold, or leaves a standard-cell pin over the slew limit or a pin over its
 capacitance limit, a second round runs on it, and a third on the second's result. The
 specification counts changes over the frozen database's placed standard cells without fill, decap and
@@ -111,10 +112,25 @@ twins; on r12c that split moved the history write registers up to 0.45 ns earlie
 clocks. The project's SRAM clock skew check on the ECO judges that.
 
 Round 3 left no miss by the ECO's own extraction: 87 instances resized and 38 added beyond the
-replacements, 0.14% of the 89,785 counted. The ECO's views, its sign-off with
-``signoff/if_detector_eco.toml`` and its own checks were running when this note was written; their
-results are not in it. Hold-buffer area and the slew and capacitance figures of sign-off on the ECO
-database are therefore not given here for r12e.
+replacements, 0.14% of the 89,785 counted (the own check counts 125 of 89,775, 0.14%).
+
+Sign-off with ``signoff/if_detector_eco.toml`` (6 threads, 40 minutes): SIGNOFF OPEN with 29 groups
+passing, rebuilt open on its pending row, since ``views/kit_update`` held no views yet. Setup +0.265 ns at
+ss and hold +0.061 ns at ff, no pin over its slew (worst 0.375 ns, an SRAM address pin) or capacitance
+limit, clock slew 120 ps at tt, frozen ports, pins and outline, DRC and LVS clean, the RTL comparison
+passed (its pending row is taken out), 185 mW and IR drop 0.44%. Hold-buffer area is 0.88% of the cell
+area (frozen r12e 0.80%).
+
+The ECO's own checks passed withdrawn cells, changes, SRAM placement, utilization, hold buffers, scan
+shift, four-state and equivalence with the frozen netlist, and failed SRAM clock skew::
+
+   FAIL slow: 32 launch registers of u_front_end/u_fir_a2/u_history/u_macro exceed the limit, worst
+   u_front_end/u_fir_a2/write_word[12]$_DFF_P_ at -0.543 ns
+
+FIR a2's history write registers stand -0.543 ns from their SRAM clock at ss (frozen r12e -0.043 ns),
+and b1's -0.297 ns, behind round 2's split of ``delaynet_4``. The split now runs only over the limit
+itself (commit after eco6), which would have left that net alone; the ECO has not run with it. The views
+of eco6 are in ``views/kit_update``; the next ECO run rebuilds them and the rebuilt check judges them.
 
 On r11b
 -------

@@ -438,7 +438,7 @@ rules at ss and ff, repairs slew, capacitance, setup to +0.35 ns at ss and hold 
 constraints, legalizes only the new and resized cells, reroutes the nets whose pins changed, repairs
 antennas and fills the rows and metal again. Setup is repaired 50 ps beyond the +0.3 ns kept for the kit
 update, since rerouting costs a few picoseconds (run r12c: +0.302 ns before, +0.299 ns after). A clock net
-whose loads read within 5% of the slew limit gets its loads over 300 um from the driver on twins of the
+whose loads read over the slew limit gets its loads over 300 um from the driver on twins of the
 driver, fed from its input and sized for the loads' arrival before the split; repair leaves clock nets
 alone, and a clock net's loads are clock buffers and gates whose branches the tree builder balanced. After
 repair, the drivers of standard-cell pins still over the slew limit less repair's 20% margin are sized up

@@ -246,5 +246,17 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r12e-closed.rst
+   * - eco6
+     - kit-update ECO on r12e's final database, 78804b5 (rounds 1, 2), ebc8968 (round 3)
+     - three rounds, GDS, views, ECO sign-off (OPEN: rebuilt only, 29 groups passing); own SRAM clock
+       skew check failed (-0.543 ns)
+     - +0.265
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 695,103
+     - 73,817
+     - ../doc/kit_update.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

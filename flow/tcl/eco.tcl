@@ -351,12 +351,14 @@ foreach net [$block getNets] {
 }
 read_frozen_extraction
 
-# Split the clock nets whose loads read within 5% of the constraints' slew limit. A split moves the
-# arrival at every load of the net, which the tree builder balanced: on r12c, splitting at repair's 20%
-# margin also split u_front_end/delaynet_4_core_clk (0.663 ns), and the FIR history write registers
-# behind it then clocked 0.2 to 0.45 ns earlier against their SRAM clocks (-0.496 ns at ss against the
-# plan's 0.3). The closure's extraction read the clock trunk within 1 ps of sign-off's on r12c.
-set trunk_slew_limit [expr {$sdc_slew_limit * 0.95}]
+# Split the clock nets whose loads read over the constraints' slew limit. A split moves the arrival at
+# every load of the net, which the tree builder balanced: on r12c, splitting at repair's 20% margin also
+# split u_front_end/delaynet_4_core_clk (0.663 ns), and the FIR history write registers behind it then
+# clocked 0.2 to 0.45 ns earlier against their SRAM clocks (-0.496 ns at ss against the plan's 0.3). At
+# 5% below the limit the kit-update ECO of r12e (eco6) split the same net at 0.716 ns in its second
+# round and left FIR a2's history registers at -0.543 ns. The closure's extraction read the clock trunk
+# within 1 ps of sign-off's on r12c, and r12e's only split net read 0.780 ns.
+set trunk_slew_limit $sdc_slew_limit
 step "splitting clock nets over $trunk_slew_limit ns"
 source $::env(FLOW_TCL)/clock_trunk_split.tcl
 lappend estimated_nets {*}[split_clock_trunks $trunk_slew_limit {estimate_parasitics -placement; read_frozen_extraction}]

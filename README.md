@@ -14,7 +14,7 @@ capacitance limit, clocks, taps, DRC, LVS, antennas, the RTL comparison, power 1
 Its last whole sign-off gave **SIGNOFF PASS** for `if_detector` in modes func and shift, with all 29 groups passing (recorded in `runs/signoff.csv`). The project's own checks of r12e passed: floorplan and scan chains, scan shift through all
 eight chains, four-state simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns
 at ss), the setup margin for the kit update, the views against the block (6.6 ps) and the bench with
-assertions. The kit-update ECO ran three rounds on r12e (eco6): 5,919 withdrawn instances replaced, 0.14% of the instances changed or added beyond them, setup +0.267 ns at ss and hold +0.061 ns at ff with no pin over the slew limit by its own extraction with the updated rules; its sign-off and own checks had not finished when release 1.0 was made (`doc/kit_update.rst`).
+assertions. The kit-update ECO ran three rounds on r12e (eco6): 5,919 withdrawn instances replaced, 0.14% of the instances changed or added beyond them, setup +0.267 ns at ss and hold +0.061 ns at ff with no pin over the slew limit by its own extraction with the updated rules; after release 1.0 its sign-off gave SIGNOFF OPEN with 29 groups passing (setup +0.265 ns, hold +0.061 ns, no slew or capacitance miss, DRC, LVS and the RTL comparison among them) and only rebuilt open, as no views were committed yet; its own checks passed but SRAM clock skew, with FIR a2's history registers at -0.543 ns (`doc/kit_update.rst`).
 
 What is not reached: `make signoff` has not run as one command from a clean checkout, so release 1.0 is not
 signed off under signoff's release bars. A clean clone at commit f2dd645 (run r13) rebuilt r12's synthesis
@@ -49,7 +49,7 @@ source is named.
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12e |
-| Kit-update ECO | three rounds on r12e (eco6): 5,919 replaced, 0.14% changed beyond them, setup +0.267 ns at ss, hold +0.061 ns at ff, no slew miss, by the ECO's own extraction; sign-off not finished | ECO sign-off (`doc/kit_update.rst`) |
+| Kit-update ECO | three rounds on r12e (eco6): 5,919 replaced, 0.14% changed beyond them, setup +0.267 ns at ss, hold +0.061 ns at ff, no slew miss by its own extraction; sign-off OPEN, 29 groups passing, only rebuilt open; own checks pass but SRAM clock skew (FIR a2 history registers -0.543 ns at ss) | ECO sign-off (`doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 
 `signoff/pending` lists what the sign-off command still finds open; the project's own weaknesses follow.
 
-- The kit-update ECO on r12e: its sign-off and own checks had not finished when release 1.0 was made; its views are not committed (`views/kit_update`); round 2 split the FIR history gates' delay chain net, which on r12c moved the history write registers up to 0.45 ns against their SRAM clocks, so the ECO's SRAM clock skew check is the one most at risk. The RTL comparison of signoff failed on every ECO netlist up to r11b and passed on the r12c trial; its row stays until the r12e ECO's sign-off judges it.
+- The kit-update ECO on r12e: SRAM clock skew fails (FIR a2's history write registers -0.543 ns at ss against 0.3), since round 2 split the history gates' delay chain net at 0.716 ns, within 5% of the slew limit. The split now runs only over the limit (committed after eco6, not yet run). Its sign-off left rebuilt open: `views/kit_update` now holds eco6's views, which the next ECO run rebuilds. The ECO has not been signed off.
 - `make signoff` has not run as one command from a clean checkout (above). Its parts ran on r12e's
   database in clones of their own, by the final stage's own commands.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
@@ -99,7 +99,7 @@ default; the runs in `runs/` used 4 to 8) and `BUILD` the build folder (`build/i
 runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
-rules, repairs clock slew at register and SRAM clock pins, splits a clock net within 5% of the slew limit
+rules, repairs clock slew at register and SRAM clock pins, splits a clock net over the slew limit (within 5% of it in r12e)
 onto twin drivers for its far loads, trims each SRAM's clock where a port 0 register stands over 0.25 ns
 from it, buffers SRAM outputs still over their capacitance limit, repairs slew, capacitance, setup (to
 +0.35 ns at ss) and hold against the func constraints, sizes up the drivers of pins still over 80% of the

@@ -236,8 +236,8 @@ parasitics extracted from the final layout.
      - r12e-closed.rst
    * - r13
      - clean clone at f2dd645
-     - routing; synthesis netlist, floorplan, placed, clock tree and routed databases byte-identical to
-       r12's; its final stage at 78804b5 was stopped for memory
+     - final database at a746124; synthesis netlist, floorplan, placed, clock tree and routed databases
+       byte-identical to r12's, final database and netlist byte-identical to r12e's
      - as r12
      - as r12
      - as r12

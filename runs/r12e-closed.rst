@@ -216,7 +216,9 @@ Reproduction
 
 Run r13 is a clean clone at f2dd645 with ``NUM_CORES=8``. Its synthesis netlist and its floorplan,
 placed, clock tree and routed databases came out byte-identical to r12's (MD5 of ``route.odb``
-c5e5b48017fb76a9c0b0be973bc53229 in both). Its final stage at 78804b5 ran for 20 minutes and was stopped,
-as it and r12e's sign-off and ECO together came near the memory limit that had killed r12d's first sign-off.
-That r12e's closure stage gives the same final database from r13's routed one is therefore expected, by
-the same inputs at the same thread count, and not shown.
+c5e5b48017fb76a9c0b0be973bc53229 in both). A first start of its final stage was stopped for memory, beside
+r12e's sign-off and ECO. After r12e's sign-off, ``make final`` in the same clone at commit a746124 (the
+closure scripts of 78804b5) ran the closure stage's two rounds and the final steps in 38 minutes, and wrote
+a ``final.odb`` and ``final.v`` byte-identical to r12e's (MD5 8c3bfe65c570331769fb2e26dd819a50 for the
+database). The GDS files differ in 3,546 bytes, the first of them in the header's date fields; they were
+not compared further.

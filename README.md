@@ -18,7 +18,8 @@ assertions. The kit-update ECO ran three rounds on r12e (eco6): 5,919 withdrawn 
 
 What is not reached: `make signoff` has not run as one command from a clean checkout, so release 1.0 is not
 signed off under signoff's release bars. A clean clone at commit f2dd645 (run r13) rebuilt r12's synthesis
-netlist and its floorplan, placed, clock tree and routed databases byte for byte, and r12e then ran the
+netlist and its floorplan, placed, clock tree and routed databases byte for byte, and its `make final` at
+commit a746124 then wrote a final database and netlist byte-identical to r12e's. r12e ran the
 closure stage, the views, the sign-off and the project's checks of commit 78804b5 on that routed
 database, by the final stage's own commands in a clone of its own. `signoff/pending` and the list below
 hold what stays open.

@@ -17,7 +17,8 @@ The views in ``views/`` come from run r12e, exported by ``make views_export`` be
 which compared them with the ones it had just built (rebuilt). Figures on this page that name no other run
 are from run r10 and will change with the next database. r12e met every group of the sign-off command
 (``runs/r12e-closed.rst``); the ports, pins and abstract are those of r12, whose abstract it left as it
-was. The kit-update ECO's views are written by ``make eco_views`` (Kit-update views, below).
+was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO on r12e (eco6), which is not signed
+off (``doc/kit_update.rst``); ``make eco_views`` writes them (Kit-update views, below).
 
 Pins and edges
 --------------
@@ -247,6 +248,11 @@ off.
      - -6.3
      - -4.8
      - -4.2
+     - Pass
+   * - r12e ECO (eco6), in ``views/kit_update/``
+     - -7.4
+     - -4.6
+     - -4.0
      - Pass
    * - r11 ECO
      - -7.2

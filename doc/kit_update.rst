@@ -122,7 +122,8 @@ passed (its pending row is taken out), 185 mW and IR drop 0.44%. Hold-buffer are
 area (frozen r12e 0.80%).
 
 The ECO's own checks passed withdrawn cells, changes, SRAM placement, utilization, hold buffers, scan
-shift, four-state and equivalence with the frozen netlist, and failed SRAM clock skew::
+shift, four-state, equivalence with the frozen netlist and the views against the block (largest
+difference 7.4 ps at ss, 4.6 at tt, 4.0 at ff), and failed SRAM clock skew::
 
    FAIL slow: 32 launch registers of u_front_end/u_fir_a2/u_history/u_macro exceed the limit, worst
    u_front_end/u_fir_a2/write_word[12]$_DFF_P_ at -0.543 ns

@@ -17,8 +17,10 @@ The views in ``views/`` come from run r12e, exported by ``make views_export`` be
 which compared them with the ones it had just built (rebuilt). Figures on this page that name no other run
 are from run r10 and will change with the next database. r12e met every group of the sign-off command
 (``runs/r12e-closed.rst``); the ports, pins and abstract are those of r12, whose abstract it left as it
-was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO on r12e (eco6), which is not signed
-off (``doc/kit_update.rst``); ``make eco_views`` writes them (Kit-update views, below).
+was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO eco7 of run r14, on a final database
+byte-identical to r12e's. Its sign-off left only rebuilt open, since they were not committed yet, and they
+pass that check run alone (``doc/kit_update.rst``); ``make eco_views`` writes them (Kit-update views,
+below).
 
 Pins and edges
 --------------
@@ -249,7 +251,12 @@ off.
      - -4.8
      - -4.2
      - Pass
-   * - r12e ECO (eco6), in ``views/kit_update/``
+   * - r14 ECO (eco7), in ``views/kit_update/``
+     - -7.4
+     - -4.6
+     - -4.0
+     - Pass
+   * - r12e ECO (eco6)
      - -7.4
      - -4.6
      - -4.0
@@ -341,7 +348,8 @@ What the views were checked against
      - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
        tree value against the block's own timing without derates, from the routed database with that
        corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
-     - Pass on r12e (``views/``), r12, r11 and the r11 ECO. The r10 views failed, by the output load counted
+     - Pass on r12e (``views/``), r12, r11, the r14 ECO (``views/kit_update/``), the r12e ECO and the r11
+       ECO. The r10 views failed, by the output load counted
        twice
    * - Liberty, each corner
      - One corner loaded, no driving cell or output load left and a Liberty cell for every cell, checked in

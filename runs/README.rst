@@ -257,6 +257,29 @@ parasitics extracted from the final layout.
      - 0
      - 695,103
      - 73,817
+     - eco-trial.rst
+   * - r14
+     - the r13 clone at a13fe2b
+     - final database again (closure scripts changed), byte-identical to r12e's; then the ECO eco7
+     - as r12e
+     - as r12e
+     - as r12e
+     - as r13
+     - as r12e
+     - 695,103
+     - 73,817
+     - ../doc/kit_update.rst
+   * - eco7
+     - kit-update ECO of ``make eco_signoff`` on r14's final database, a13fe2b, 8 threads
+     - three rounds, GDS, views, ECO sign-off (OPEN: rebuilt only, 29 groups passing); every own ECO check
+       passed
+     - +0.267
+     - 0
+     - +0.064
+     - n/a
+     - 0
+     - 695,103
+     - 73,817
      - ../doc/kit_update.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

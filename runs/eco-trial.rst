@@ -1,5 +1,5 @@
-Kit-update ECO trials (r08, r09, r10c, r11b)
-===========================================
+Kit-update ECO trials (r08 to r12e)
+==================================
 
 The ECO (``make eco``, ``flow/tcl/eco.tcl``) reads a routed database with the updated Liberty and layer
 RC, replaces each withdrawn cell by its drive-2 twin (a222oi_1 becomes an a22o and an a21oi, the delay
@@ -131,3 +131,108 @@ command by hand (29 minutes): setup at ss +0.238 ns, hold at ff +0.035 ns, 84 re
 among them; failed: placement (r11b's own tap fault); open: rtl and rebuilt on their pending rows. The own
 checks passed all but SRAM clock skew (coefficient SRAM at -0.444 ns, behind round 1's clock slew
 repeater on its ``clk0``); the views check had not finished when this record was written.
+
+eco6 on r12e
+------------
+
+The ECO ran on r12e's final database (``runs/r12e-closed.rst``), with the scripts of commit 78804b5 for
+rounds 1 and 2 and of ebc8968 for round 3, 6 threads, by the recipe of ``make eco`` in a clone of its own
+(eco6). Slack is the ECO's own, on its extraction with the updated rules, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ns), eco6 on r12e
+     - setup ss
+     - hold ss
+     - setup ff
+     - hold ff
+     - pins over 0.75 ns
+   * - Frozen r12e, installed kit (sign-off)
+     - +0.352
+     -
+     -
+     - +0.062
+     - 0
+   * - Frozen r12e, withdrawn cells swapped, updated rules, no repair
+     - +0.073
+     - +0.351
+     - +3.141
+     - +0.067
+     -
+   * - Round 1, after repair, before detailed routing
+     - +0.349
+     - +0.351
+     - +3.141
+     - +0.067
+     -
+   * - Round 1, after rerouting 21,206 nets
+     - +0.064
+     - +0.344
+     - +3.139
+     - +0.065
+     - 53
+   * - Round 2, after rerouting 167 nets
+     - +0.247
+     - +0.489
+     - +3.126
+     - +0.061
+     - 4
+   * - Round 3, after rerouting 13 nets
+     - +0.267
+     - +0.498
+     - +3.132
+     - +0.061
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change, eco6 on r12e
+     - Instances
+   * - Replaced, drive-1 AOI and OAI to drive 2 (17 cell types)
+     - 3,970
+   * - Replaced, ``a222oi_1`` split into ``a22o_1`` and ``a21oi_2``
+     - 541, with 541 added ``a22o_1``
+   * - Replaced, ``clkbuf_1`` (470) and ``clkinv_1`` (185) to drive 2
+     - 655
+   * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns)
+     - 753
+   * - Resized by repair, the slew step and the clock steps, rounds 1 and 2
+     - 85
+   * - Added by repair (7 hold buffers in round 2), halfway buffers, clock twins and repeaters, rounds 1 and 2
+     - 35
+   * - Removed
+     - 0
+   * - Changed or added beyond the replacements, counted by the ECO over 89,785 instances, rounds 1 and 2
+     - 120, 0.13%
+   * - Nets rerouted, rounds 1 and 2
+     - 21,373
+
+Round 1 put the four ring clock pins of ``clkbuf_4_6__f_ring_clk`` over 0.22 ns on a repeater, and put
+halfway buffers on three long wires whose drivers had no larger size. Round 2 split the FIR history gates'
+delay chain net ``delaynet_4`` (0.716 ns at ss on the updated rules, within 5% of the limit) onto three
+twins; on r12c that split moved the history write registers up to 0.45 ns earlier against their SRAM
+clocks. The project's SRAM clock skew check on the ECO judges that.
+
+Round 3 left no miss by the ECO's own extraction: 87 instances resized and 38 added beyond the
+replacements, 0.14% of the 89,785 counted (the own check counts 125 of 89,775, 0.14%).
+
+Sign-off with ``signoff/if_detector_eco.toml`` (6 threads, 40 minutes): SIGNOFF OPEN with 29 groups
+passing, rebuilt open on its pending row, since ``views/kit_update`` held no views yet. Setup +0.265 ns at
+ss and hold +0.061 ns at ff, no pin over its slew (worst 0.375 ns, an SRAM address pin) or capacitance
+limit, clock slew 120 ps at tt, frozen ports, pins and outline, DRC and LVS clean, the RTL comparison
+passed (its pending row is taken out), 185 mW and IR drop 0.44%. Hold-buffer area is 0.88% of the cell
+area (frozen r12e 0.80%).
+
+The ECO's own checks passed withdrawn cells, changes, SRAM placement, utilization, hold buffers, scan
+shift, four-state, equivalence with the frozen netlist and the views against the block (largest
+difference 7.4 ps at ss, 4.6 at tt, 4.0 at ff), and failed SRAM clock skew::
+
+   FAIL slow: 32 launch registers of u_front_end/u_fir_a2/u_history/u_macro exceed the limit, worst
+   u_front_end/u_fir_a2/write_word[12]$_DFF_P_ at -0.543 ns
+
+FIR a2's history write registers stand -0.543 ns from their SRAM clock at ss (frozen r12e -0.043 ns),
+and b1's -0.297 ns, behind round 2's split of ``delaynet_4``. The split now runs only over the limit
+itself (commit d4253a2), which would have left that net alone. eco7 (run r14, ``doc/kit_update.rst``) ran
+with it on the same final database, split no net and passed SRAM clock skew.

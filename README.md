@@ -14,7 +14,12 @@ capacitance limit, clocks, taps, DRC, LVS, antennas, the RTL comparison, power 1
 Its last whole sign-off gave **SIGNOFF PASS** for `if_detector` in modes func and shift, with all 29 groups passing (recorded in `runs/signoff.csv`). The project's own checks of r12e passed: floorplan and scan chains, scan shift through all
 eight chains, four-state simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns
 at ss), the setup margin for the kit update, the views against the block (6.6 ps) and the bench with
-assertions. The kit-update ECO ran three rounds on r12e (eco6): 5,919 withdrawn instances replaced, 0.14% of the instances changed or added beyond them, setup +0.267 ns at ss and hold +0.061 ns at ff with no pin over the slew limit by its own extraction with the updated rules; after release 1.0 its sign-off gave SIGNOFF OPEN with 29 groups passing (setup +0.265 ns, hold +0.061 ns, no slew or capacitance miss, DRC, LVS and the RTL comparison among them) and only rebuilt open, as no views were committed yet; its own checks passed but SRAM clock skew, with FIR a2's history registers at -0.543 ns (`doc/kit_update.rst`).
+assertions. The kit-update ECO, eco7 of run r14, ran by `make eco_signoff` on a final
+database that make rebuilt byte-identical to r12e's. It replaced 5,919 withdrawn instances and changed or
+added 0.12% of the instances beyond them. Its sign-off gave SIGNOFF OPEN with 29 groups passing (setup
++0.267 ns at ss, hold +0.064 ns at ff, no slew or capacitance miss, DRC, LVS and the RTL comparison among
+them) and only rebuilt open, since its views were not committed yet; they are now, and pass that check run
+alone. Every own check of the ECO passed, SRAM clock skew at -0.299 ns among them (`doc/kit_update.rst`).
 
 What is not reached: `make signoff` has not run as one command from a clean checkout, so release 1.0 is not
 signed off under signoff's release bars. A clean clone at commit f2dd645 (run r13) rebuilt r12's synthesis
@@ -50,7 +55,7 @@ source is named.
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12e |
-| Kit-update ECO | three rounds on r12e (eco6): 5,919 replaced, 0.14% changed beyond them, setup +0.267 ns at ss, hold +0.061 ns at ff, no slew miss by its own extraction; sign-off OPEN, 29 groups passing, only rebuilt open; own checks pass but SRAM clock skew (FIR a2 history registers -0.543 ns at ss) | ECO sign-off (`doc/kit_update.rst`) |
+| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | 5,919 replaced, 0.12% changed beyond them; setup +0.267 ns at ss, hold +0.064 ns at ff, no slew or capacitance miss, clock slew 120 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF OPEN with only rebuilt open; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps) | ECO sign-off and own checks, eco7 of r14 at a13fe2b (`doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -64,7 +69,9 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 
 `signoff/pending` lists what the sign-off command still finds open; the project's own weaknesses follow.
 
-- The kit-update ECO on r12e: SRAM clock skew fails (FIR a2's history write registers -0.543 ns at ss against 0.3), since round 2 split the history gates' delay chain net at 0.716 ns, within 5% of the slew limit. The split now runs only over the limit (committed after eco6, not yet run). Its sign-off left rebuilt open: `views/kit_update` now holds eco6's views, which the next ECO run rebuilds. The ECO has not been signed off.
+- The kit-update ECO (eco7) has not been signed off: its sign-off left rebuilt open, because its views were
+  committed only after it ran. Those views pass the rebuilt check run alone, and the next whole
+  `make signoff` judges them with everything else.
 - `make signoff` has not run as one command from a clean checkout (above). Its parts ran on r12e's
   database in clones of their own, by the final stage's own commands.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
@@ -118,8 +125,9 @@ block's timing and the bench with assertions. The ECO part builds the kit-update
 runs even when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the
 routed database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing
 48), and the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the
-sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. The ECO took 50 minutes for its first round on r12e at 6 threads (21,206 nets rerouted), 15 for the second
-and 21 for the third, and its sign-off about 50.
+sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. In r14 at 8 threads the ECO part took 1 hour 47 minutes from the final
+database: synthesis with the updated Liberty 4 minutes, rounds of 32, 12 and 11 minutes (21,206, 142 and 16
+nets rerouted), the report and GDS 4, the views 2, the sign-off command 33 and the own checks 9.
 `make signoff` as a whole, with both parts, has not yet run from a clean checkout; by these figures it takes
 about five and a half hours at 8 threads, and about 30 GB of memory while both sign-offs run.
 

@@ -264,8 +264,10 @@ signoff: final
 	done; \
 	exit $$failed
 
-# SIGNOFF_FLAGS=--release applies signoff's release bars to both configurations.
+# SIGNOFF_FLAGS=--release applies signoff's release bars to both configurations. A release compares its
+# figures with runs/signoff.csv and refuses --record, so the record is written only outside a release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
 # Frozen design: the signoff command, then the project's own checks. frozen_checks leaves the stamps
 # alone, so that it can run beside the ECO's build, which reads them.
@@ -276,7 +278,7 @@ frozen_signoff: final
 frozen_checks:
 	@mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -j 3 views VIEW_DONE=
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff; \
 	  echo $$? > $(CHECKS_DIR)/signoff.rc
 	@failed=0; \
 	test "$$(cat $(CHECKS_DIR)/signoff.rc)" = 0 || { echo "FAIL  signoff (exit $$(cat $(CHECKS_DIR)/signoff.rc))"; failed=1; }; \
@@ -299,7 +301,7 @@ OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift fou
 eco_signoff:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory -j 3 eco_views ECO_VIEW_DONE=; }; echo $$? > $(ECO_CHECKS_DIR)/build.rc
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -j $(NUM_CORES) --record $(SIGNOFF_FLAGS) \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -j $(NUM_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) \
 	  --out $(ECO_DIR)/signoff; echo $$? > $(ECO_CHECKS_DIR)/signoff.rc
 	@failed=0; \
 	for part in build signoff; do \

@@ -117,7 +117,7 @@ a standard-cell pin over the slew limit. On r12e its setup figure came within 1 
 (`runs/r12e-closed.rst`).
 
 `make signoff` builds to GDS from a clean checkout, then runs two parts side by side. The frozen part
-builds the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`)
+builds the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`, or with `--release` for `SIGNOFF_FLAGS=--release`, which compares the figures with the committed record instead)
 and the project's own checks: floorplan and scan chains, scan shift simulation, four-state simulation,
 hold-buffer area, SRAM clock skew, the capacitance margin of the kit update, the views against the
 block's timing and the bench with assertions. The ECO part builds the kit-update ECO and its views, runs

@@ -18,9 +18,9 @@ which compared them with the ones it had just built (rebuilt). Figures on this p
 are from run r10 and will change with the next database. r12e met every group of the sign-off command
 (``runs/r12e-closed.rst``); the ports, pins and abstract are those of r12, whose abstract it left as it
 was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO eco7 of run r14, on a final database
-byte-identical to r12e's. Its sign-off left only rebuilt open, since they were not committed yet, and they
-pass that check run alone (``doc/kit_update.rst``); ``make eco_views`` writes them (Kit-update views,
-below).
+byte-identical to r12e's. Run rel3 rebuilt both databases byte for byte from a clean clone, and its
+sign-offs with the release bars passed, with the committed views of both equal to the ones just built
+(``doc/kit_update.rst``); ``make eco_views`` writes the ECO's (Kit-update views, below).
 
 Pins and edges
 --------------

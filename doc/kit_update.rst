@@ -100,13 +100,16 @@ Changed instances
 Sign-off and checks
 -------------------
 
-eco7's sign-off (33 minutes at 8 threads) gave SIGNOFF OPEN with 29 groups passing and only rebuilt open,
-because its views were not committed yet. DRC, LVS, antennas, the RTL comparison, the frozen ports, pins and
-outline, clock slew (120 ps at tt), taps (13.8 um), 185 mW and IR drop 0.44% passed. eco7's views are now
-in ``views/kit_update`` and pass the rebuilt check when it runs alone. The ECO's own checks passed: no
+In run rel3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone rebuilt eco7 byte for byte and
+signed it off with signoff's release bars::
+
+   SIGNOFF PASS if_detector_eco: 31 passed; not applicable: lock, levels, faults
+
+DRC, LVS, antennas, the RTL comparison, the frozen ports, pins and outline, clock slew (120 ps at tt), taps
+(13.8 um), 185 mW, IR drop 0.44% and the committed views (rebuilt) passed. The ECO's own checks passed: no
 withdrawn instance, changes, SRAM placement, utilization (50.16% against 50.91%), hold buffers, scan shift
 through the frozen chains, four-state simulation, SRAM clock skew (worst -0.299 ns at ss), equivalence with
-the frozen final netlist and the views against the block (7.4 ps at ss). The ECO has not yet been signed
-off by a whole ``make signoff`` from a clean checkout.
+the frozen final netlist and the views against the block (7.4 ps at ss). r14's own sign-off of eco7, before
+its views were committed, had left only rebuilt open (``runs/r14-release.rst``).
 
 Earlier ECO runs on r08 to r12e, and what each one changed in the scripts, are in ``runs/eco-trial.rst``.

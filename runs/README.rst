@@ -260,7 +260,8 @@ parasitics extracted from the final layout.
      - eco-trial.rst
    * - r14
      - the r13 clone at a13fe2b
-     - final database again (closure scripts changed), byte-identical to r12e's; then the ECO eco7
+     - final database again (closure scripts changed), byte-identical to r12e's; then the ECO eco7; frozen
+       sign-off under the release bars at 6e866d8 PASS
      - as r12e
      - as r12e
      - as r12e
@@ -268,7 +269,7 @@ parasitics extracted from the final layout.
      - as r12e
      - 695,103
      - 73,817
-     - ../doc/kit_update.rst
+     - r14-release.rst
    * - eco7
      - kit-update ECO of ``make eco_signoff`` on r14's final database, a13fe2b, 8 threads
      - three rounds, GDS, views, ECO sign-off (OPEN: rebuilt only, 29 groups passing); every own ECO check
@@ -281,5 +282,17 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - ../doc/kit_update.rst
+   * - rel3
+     - clean clone at a13fe2b, moved to 6e866d8 during detailed routing
+     - ``make signoff SIGNOFF_FLAGS=--release``: every database byte-identical to r12e's and eco7's; SIGNOFF
+       PASS of both configurations, every own check passed
+     - +0.352 (ECO +0.267)
+     - 0
+     - +0.062 (ECO +0.064)
+     - as r13
+     - 0
+     - 695,103
+     - 73,817
+     - r14-release.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

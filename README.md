@@ -7,32 +7,31 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 
 ![if_detector after routing and closure, run r12e, cells coloured by unit](runs/r12e-final.png)
 
-Release 1.0 is commit b79578a, tagged `v1.0`. The frozen design, run r12e, met every group of the
-sign-off command: r12e's routed database is r12's, taken through the closure stage of commit 78804b5
-(`runs/r12e-closed.rst`), with setup +0.352 ns at ss and hold +0.062 ns at ff, no pin over its slew or
-capacitance limit, clocks, taps, DRC, LVS, antennas, the RTL comparison, power 183 mW and IR drop 0.44%.
-Its last whole sign-off gave **SIGNOFF PASS** for `if_detector` in modes func and shift, with all 29 groups passing (recorded in `runs/signoff.csv`). The project's own checks of r12e passed: floorplan and scan chains, scan shift through all
-eight chains, four-state simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns
-at ss), the setup margin for the kit update, the views against the block (6.6 ps) and the bench with
-assertions. The kit-update ECO, eco7 of run r14, ran by `make eco_signoff` on a final
-database that make rebuilt byte-identical to r12e's. It replaced 5,919 withdrawn instances and changed or
-added 0.12% of the instances beyond them. Its sign-off gave SIGNOFF OPEN with 29 groups passing (setup
-+0.267 ns at ss, hold +0.064 ns at ff, no slew or capacitance miss, DRC, LVS and the RTL comparison among
-them) and only rebuilt open, since its views were not committed yet; they are now, and pass that check run
-alone. Every own check of the ECO passed, SRAM clock skew at -0.299 ns among them (`doc/kit_update.rst`).
+Release 1.1 is commit 6e866d8, tagged `v1.1`. One `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone (run rel3, 8 threads, 5 hours) gave **SIGNOFF PASS** under signoff's release bars for the frozen
+design `if_detector` (30 groups) and for the kit-update ECO `if_detector_eco` (31 groups), each in modes
+func and shift, and every own check of both passed. The clone began at commit a13fe2b and was moved to
+6e866d8 during detailed routing, so that the sign-off steps would not stop on `--record` under
+`--release`; the commits in between change no input of a flow stage (`runs/r14-release.rst`). Release 1.0
+(commit b79578a, tag `v1.0`) was handed off before that sign-off, from the same databases.
 
-What is not reached: `make signoff` has not run as one command from a clean checkout, so release 1.0 is not
-signed off under signoff's release bars. A clean clone at commit f2dd645 (run r13) rebuilt r12's synthesis
-netlist and its floorplan, placed, clock tree and routed databases byte for byte, and its `make final` at
-commit a746124 then wrote a final database and netlist byte-identical to r12e's. r12e ran the
-closure stage, the views, the sign-off and the project's checks of commit 78804b5 on that routed
-database, by the final stage's own commands in a clone of its own. `signoff/pending` and the list below
-hold what stays open.
+The frozen design's final database, rebuilt byte for byte in rel3, is r12e's: r12's routed database
+through the closure stage (`runs/r12e-closed.rst`). It has setup +0.352 ns at ss and hold +0.062 ns at ff,
+no pin over its slew or capacitance limit, clock slew 125 ps, taps within 13.8 um, clean DRC and LVS,
+antennas, the RTL comparison, 183 mW and IR drop 0.44%, all within 2% of the record in `runs/signoff.csv`.
+The project's own checks passed: floorplan and scan chains, scan shift through all eight chains, four-state
+simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns at ss), the setup margin
+for the kit update, the views against the block (6.6 ps) and the bench with assertions.
+
+The kit-update ECO (eco7, byte-identical in r14 and rel3) replaced 5,919 withdrawn instances and changed or
+added 0.12% of the instances beyond them. On the updated kit it has setup +0.267 ns at ss and hold +0.064 ns
+at ff, no slew or capacitance miss, clean DRC and LVS, 185 mW and IR drop 0.44%, with every own ECO check
+passing, SRAM clock skew at -0.299 ns among them (`doc/kit_update.rst`).
 
 ## Targets and results
 
 Figures are from run r12e (commit 78804b5 for the closure stage, r12's scripts before it) unless another
-source is named.
+source is named. rel3 rebuilt r12e's final database byte for byte and its sign-off gave the same figures.
 
 | Target (specification) | Result | Source |
 |---|---|---|
@@ -55,7 +54,7 @@ source is named.
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, r12e |
-| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | 5,919 replaced, 0.12% changed beyond them; setup +0.267 ns at ss, hold +0.064 ns at ff, no slew or capacitance miss, clock slew 120 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF OPEN with only rebuilt open; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps) | ECO sign-off and own checks, eco7 of r14 at a13fe2b (`doc/kit_update.rst`) |
+| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | 5,919 replaced, 0.12% changed beyond them; setup +0.267 ns at ss, hold +0.064 ns at ff, no slew or capacitance miss, clock slew 120 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps) | ECO sign-off and own checks, eco7 in rel3 at 6e866d8 (`doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -69,11 +68,10 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 
 `signoff/pending` lists what the sign-off command still finds open; the project's own weaknesses follow.
 
-- The kit-update ECO (eco7) has not been signed off: its sign-off left rebuilt open, because its views were
-  committed only after it ran. Those views pass the rebuilt check run alone, and the next whole
-  `make signoff` judges them with everything else.
-- `make signoff` has not run as one command from a clean checkout (above). Its parts ran on r12e's
-  database in clones of their own, by the final stage's own commands.
+- rel3 is not strictly one `make signoff` of a single commit: its clone moved from a13fe2b to 6e866d8
+  during detailed routing (above). A run of a single commit from an empty clone has not been made.
+- In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3);
+  `signoff lock` in the project's folder passes.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
 - Signoff's bench check builds the bench without the RTL's assertions; `make assertions` stands in
   (pending row with a 'tool:' reason).
@@ -116,20 +114,24 @@ nets, repairs antennas and fills; a second round runs where the first still miss
 a standard-cell pin over the slew limit. On r12e its setup figure came within 1 ps of sign-off's
 (`runs/r12e-closed.rst`).
 
-`make signoff` builds to GDS from a clean checkout, then runs two parts side by side. The frozen part
-builds the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`, or with `--release` for `SIGNOFF_FLAGS=--release`, which compares the figures with the committed record instead)
-and the project's own checks: floorplan and scan chains, scan shift simulation, four-state simulation,
-hold-buffer area, SRAM clock skew, the capacitance margin of the kit update, the views against the
-block's timing and the bench with assertions. The ECO part builds the kit-update ECO and its views, runs
-`signoff run signoff/if_detector_eco.toml` and the ECO's own checks (`doc/kit_update.rst`). Every check
-runs even when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the
-routed database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing
-48), and the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the
-sign-off command 32 to 50 minutes (DRC most of it) and the project's checks about 20. In r14 at 8 threads the ECO part took 1 hour 47 minutes from the final
-database: synthesis with the updated Liberty 4 minutes, rounds of 32, 12 and 11 minutes (21,206, 142 and 16
-nets rerouted), the report and GDS 4, the views 2, the sign-off command 33 and the own checks 9.
-`make signoff` as a whole, with both parts, has not yet run from a clean checkout; by these figures it takes
-about five and a half hours at 8 threads, and about 30 GB of memory while both sign-offs run.
+`make signoff` builds to GDS from a clean checkout, then runs two parts side by side. The frozen part builds
+the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`, or with
+`--release` for `SIGNOFF_FLAGS=--release`, which compares the figures with the committed record instead) and
+the project's own checks: floorplan and scan chains, scan shift simulation, four-state simulation,
+hold-buffer area, SRAM clock skew, the capacitance margin of the kit update, the views against the block's
+timing and the bench with assertions. The ECO part builds the kit-update ECO and its views, runs `signoff
+run signoff/if_detector_eco.toml` and the ECO's own checks (`doc/kit_update.rst`). Every check runs even
+when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the routed
+database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing 48), and
+the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the sign-off command
+32 to 50 minutes (DRC most of it) and the project's checks about 20. In r14 at 8 threads the ECO part took 1
+hour 47 minutes from the final database: synthesis with the updated Liberty 4 minutes, rounds of 32, 12 and
+11 minutes (21,206, 142 and 16 nets rerouted), the report and GDS 4, the views 2, the sign-off command 33
+and the own checks 9. In rel3, `make signoff` from a clean clone took 4 hours 59 minutes: 3 hours 8 minutes
+to the final database (placement 54 minutes, global routing 48, detailed routing 40, closure 34), then the
+frozen part, about an hour, beside the ECO part's 1 hour 51 minutes. At one reading in rel3 the frozen
+sign-off and the ECO held 27 GB of memory between them, so leave no other large run beside them (a third
+sign-off beside them was killed for memory in r14).
 
 ## Layout of the repository
 

@@ -77,7 +77,7 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
   (pending row with a 'tool:' reason).
 - The SRAM clock skew check follows port 0 only, and the plan's review rows DR15 to DR23 name further
   weaknesses of the floorplan and clock tree changes (`doc/design_review.rst`).
-- The closure stage splits a clock net only near the slew limit, and its twins reach their loads 0.25 to
+- The closure stage splits a clock net over the slew limit, and its twins reach their loads 0.25 to
   0.33 ns earlier than the driver they stand beside did (placement estimate); on r12e that moved the
   MAC gates of FIRs a2 and b2 and the sum gate of the averaging unit, with hold at ff left at +0.062 ns.
 
@@ -105,7 +105,7 @@ default; the runs in `runs/` used 4 to 8) and `BUILD` the build folder (`build/i
 runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
-rules, repairs clock slew at register and SRAM clock pins, splits a clock net over the slew limit (within 5% of it in r12e)
+rules, repairs clock slew at register and SRAM clock pins, splits a clock net over the slew limit
 onto twin drivers for its far loads, trims each SRAM's clock where a port 0 register stands over 0.25 ns
 from it, buffers SRAM outputs still over their capacitance limit, repairs slew, capacitance, setup (to
 +0.35 ns at ss) and hold against the func constraints, sizes up the drivers of pins still over 80% of the

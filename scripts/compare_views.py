@@ -5,10 +5,13 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import tempfile
 import time
+
+# Find check_common beside this script, since openroad -python need not put its folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import run_check, run_session, verdict, write_report
 
 PROJECT_ROOT = os.path.dirname(os.path.abspath(os.path.dirname(__file__)))
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
@@ -415,27 +418,9 @@ def run_corner(args, corner, folder):
                "--spef", os.path.join(args.views, f"{CELL}_{corner}.spef"), "--sdc", args.sdc,
                "--views", args.views]
     print(f"Timing the block at {corner} in openroad, log {log_path}", flush=True)
-    start = time.monotonic()
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, cwd=PROJECT_ROOT, stdin=subprocess.DEVNULL, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
-    except FileNotFoundError:
-        fail("openroad is not on PATH")
-    except subprocess.TimeoutExpired:
-        fail(f"the {corner} session ran past {SESSION_TIMEOUT} s")
-    with open(log_path) as log:
-        lines = log.read().splitlines()
-    if result.returncode != 0 or not os.path.exists(json_path):
-        print("\n".join(lines[-30:]))
-        fail(f"the {corner} session exited with code {result.returncode}")
-    for line in lines:
-        if line.startswith(("[ERROR", "Error", "Traceback")):
-            print(line)
-            fail(f"the {corner} session reported an error")
-    with open(json_path) as handle:
-        measured = json.load(handle)
-    print(f"{corner}: session took {time.monotonic() - start:.0f} s", flush=True)
+    measured, seconds = run_session(command, PROJECT_ROOT, corner, log_path, json_path, SESSION_TIMEOUT,
+                                    errors=("[ERROR", "Error", "Traceback"))
+    print(f"{corner}: session took {seconds:.0f} s", flush=True)
     return measured
 
 
@@ -609,19 +594,15 @@ def main():
             print("\n".join(corner_lines), flush=True)
 
     # Judge
-    summary = [""] + [f"FAIL {fault}" for fault in faults]
-    summary.append(f"{'FAIL' if faults else 'PASS'}: {len(faults)} faults in {len(args.corners)} corners")
+    summary = [""] + verdict(faults, f" in {len(args.corners)} corners")
     print("\n".join(summary))
-    if args.report:
-        with open(args.report, "w") as handle:
-            handle.write("\n".join(lines + summary + ["", "Every arc"] + details) + "\n")
-        print(f"Wrote {args.report}")
+    write_report(args.report, lines + summary + ["", "Every arc"] + details)
     sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":
     try:
-        main()
+        run_check(main, fail)
     except SystemExit:
         raise
     except BaseException as error:

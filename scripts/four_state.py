@@ -2,17 +2,15 @@
 # Four-state reset check
 
 import argparse
-import os
 import re
-import shutil
-import subprocess
 import sys
 import time
 from pathlib import Path
 
+from check_common import (SUPPLIES, compile_testbench, conclude, declare_ports, find_simulator, run_check, simulate,
+                          write_models)
+
 TOP = "if_detector"
-SRAMS = ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")
-SUPPLIES = {"VPWR": 1, "VPB": 1, "VGND": 0, "VNB": 0}
 
 # Clock phases and reset releases in ns, chosen so that no two edges coincide
 CORE_HALF_PERIOD = 6.25
@@ -69,45 +67,8 @@ def read_ports(netlist):
     return ports, power
 
 
-def write_models(build, pdk_root):
-    folder = pdk_root / "sky130A/libs.ref/sky130_sram_macros/verilog"
-    text = ["`timescale 1ns / 1ps"]
-    for name in SRAMS:
-        path = folder / f"{name}.v"
-        if not path.is_file():
-            fail(f"missing SRAM model {path}")
-        source = path.read_text()
-
-        # Silence the per-access messages, ten macros every cycle would flood the log
-        source, count = re.subn(r"parameter VERBOSE = 1\b", "parameter VERBOSE = 0", source)
-        if count != 1:
-            fail(f"cannot find the VERBOSE parameter in {path}")
-
-        # Declare the memory ahead of its first use, which Icarus cannot bind otherwise
-        memory = re.search(r"^\s*reg\s*\[DATA_WIDTH-1:0\]\s*mem\s*\[0:RAM_DEPTH-1\];\s*$", source, re.MULTILINE)
-        first_reg = re.search(r"^\s*reg\b", source, re.MULTILINE)
-        if not memory or not first_reg:
-            fail(f"cannot find the memory declaration in {path}")
-        source = source[:memory.start()] + source[memory.end():]
-        source = source[:first_reg.start()] + memory.group(0).rstrip() + "\n" + source[first_reg.start():]
-        text.append(source)
-    models = build / "srams.v"
-    models.write_text("\n".join(text))
-    return models
-
-
 def write_testbench(build, ports, cycles):
-    declarations = []
-    connections = []
-    for name, (direction, width) in ports.items():
-        vector = f"[{width - 1}:0] " if width > 1 else ""
-        if name in SUPPLIES:
-            declarations.append(f"  supply{SUPPLIES[name]} {name};")
-        elif direction == "input":
-            declarations.append(f"  reg {vector}{name};")
-        else:
-            declarations.append(f"  wire {vector}{name};")
-        connections.append(f"    .{name}({name})")
+    declarations, connections = declare_ports(ports)
     extra_inputs = [name for name, (direction, _) in ports.items()
                     if direction == "input" and name not in INPUT_PORTS and name not in SUPPLIES]
     zero_extra = "".join(f"    {name} = 0;\n" for name in extra_inputs)
@@ -206,27 +167,15 @@ endmodule
     return testbench
 
 
-def run(command, log, cwd, timeout, echo=False):
-    started = time.monotonic()
-    with open(log, "w") as output, open(log) as follow:
-        process = subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, text=True)
-        while True:
-            finished = process.poll() is not None
-            for line in follow.readlines():
-                if echo:
-                    print(f"  {line.rstrip()}", flush=True)
-            if finished:
-                break
-            if time.monotonic() - started > timeout:
-                process.kill()
-                process.wait()
-                fail(f"{command[0]} timed out after {timeout} s, see {log}")
-            time.sleep(1)
-    return process.returncode, time.monotonic() - started
-
-
 def has_unknown(value):
     return any(bit in "xXzZ" for bit in value)
+
+
+def judge(unknown, scope, faults, fault_text):
+    detail = f"X/Z in {unknown} samples{scope}" if unknown else f"no X/Z{scope}"
+    if faults:
+        detail += f", {fault_text}"
+    return unknown == 0 and faults == 0, detail
 
 
 def check_domain(lines, domain, outputs, period):
@@ -290,19 +239,14 @@ def check_domain(lines, domain, outputs, period):
           f"{checked} samples checked from {UNCHECKED_CYCLES} cycles after release", flush=True)
     for name, kind in outputs:
         if kind == "control":
-            ok = unknown[name] == 0 and during[name] == 0
+            ok, detail = judge(unknown[name], " after release", during[name],
+                               f"not low in {during[name]} samples during reset")
             failures += not ok
-            detail = f"X/Z in {unknown[name]} samples after release" if unknown[name] else "no X/Z after release"
-            if during[name]:
-                detail += f", not low in {during[name]} samples during reset"
             values = "/".join(sorted(seen[name])) or "none"
             print(f"  {'pass' if ok else 'FAIL'}  {name:16s} control, {detail}, values seen {values}", flush=True)
         elif kind == "zero":
-            ok = unknown[name] == 0 and wrong[name] == 0
+            ok, detail = judge(unknown[name], "", wrong[name], f"not 0 in {wrong[name]} samples")
             failures += not ok
-            detail = f"X/Z in {unknown[name]} samples" if unknown[name] else "no X/Z"
-            if wrong[name]:
-                detail += f", not 0 in {wrong[name]} samples"
             print(f"  {'pass' if ok else 'FAIL'}  {name:16s} 0 after reset, {detail}", flush=True)
         else:
             if unknown[name] == 0:
@@ -326,21 +270,7 @@ def main():
     started = time.monotonic()
 
     # Find the tools and the cell models
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            fail(f"{tool} is not on PATH")
-    version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
-    found = re.search(r"version (\d+)\.", version)
-    if not found or int(found.group(1)) < 13:
-        fail(f"{shutil.which('iverilog')} is not Icarus Verilog 13 or later")
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT is not set")
-    pdk_root = Path(os.environ["PDK_ROOT"])
-    cells = pdk_root / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-    libraries = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
-    for path in libraries + [args.netlist]:
-        if not path.is_file():
-            fail(f"missing {path}")
+    pdk_root, libraries = find_simulator([args.netlist])
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     netlist = args.netlist.resolve()
@@ -360,28 +290,13 @@ def main():
     print(f"Wrote {testbench} and {models}", flush=True)
 
     # Compile
-    defines = ["-DFUNCTIONAL", "-DUNIT_DELAY=#1"] + (["-DUSE_POWER_PINS"] if power else [])
-    image = build / "four_state.vvp"
-    command = ["iverilog", *defines, "-s", "four_state_tb", "-o", str(image),
-               str(testbench), *map(str, libraries), str(models), str(netlist)]
-    print(f"Compiling with iverilog", flush=True)
-    code, seconds = run(command, build / "compile.log", build, args.timeout)
-    if code:
-        print((build / "compile.log").read_text()[-3000:])
-        fail(f"iverilog exited with {code}, see {build / 'compile.log'}")
-    print(f"  compiled in {seconds:.0f} s", flush=True)
+    image = compile_testbench(build, "four_state", [testbench, *libraries, models, netlist], power, args.timeout)
 
     # Simulate
     samples = build / "samples.txt"
-    if samples.exists():
-        samples.unlink()
     print(f"Simulating {args.cycles} core cycles after the core reset release at {CORE_RELEASE} ns "
           f"(ring at {RING_RELEASE} ns)", flush=True)
-    code, seconds = run(["vvp", "-n", str(image)], build / "simulation.log", build, args.timeout, echo=True)
-    log = (build / "simulation.log").read_text()
-    if code or "finished at" not in log:
-        fail(f"vvp exited with {code} before the end, see {build / 'simulation.log'}")
-    print(f"  simulated in {seconds:.0f} s", flush=True)
+    simulate(build, image, samples, args.timeout, "finished at")
 
     # Check each domain
     core_lines = []
@@ -397,13 +312,8 @@ def main():
     failures = check_domain(core_lines, "core", CORE_OUTPUTS, 2 * CORE_HALF_PERIOD)
     failures += check_domain(ring_lines, "ring", RING_OUTPUTS, 2 * RING_HALF_PERIOD)
 
-    print(f"Run time {time.monotonic() - started:.0f} s", flush=True)
-    if failures:
-        print(f"FOUR STATE FAIL: {failures} outputs", flush=True)
-        return 1
-    print("FOUR STATE PASS", flush=True)
-    return 0
+    return conclude("FOUR STATE", started, failures, f": {failures} outputs")
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_check(main, fail))

@@ -11,6 +11,10 @@ import subprocess
 import sys
 import tempfile
 
+# Find check_common beside this script, since openroad -python need not put its folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import finish
+
 # repair_timing names each hold buffer "hold" and a serial number, in the instance's hierarchy if it has one
 HOLD_NAME = re.compile(r"(^|/)hold[0-9]+$")
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
@@ -143,15 +147,7 @@ def main():
                  f"found in the database {hold_count}")
     lines.append(f"Hold buffer area {hold_area:.1f} um2 of {cell_area:.1f} um2 cell area, {percent:.2f}%, "
                  f"limit {args.limit_pct:g}%")
-    lines += [f"FAIL {fault}" for fault in faults]
-    lines.append(f"{'FAIL' if faults else 'PASS'}: {len(faults)} faults")
-    text = "\n".join(lines)
-    print(text)
-    if args.report:
-        with open(args.report, "w") as handle:
-            handle.write(text + "\n")
-        print(f"Wrote {args.report}")
-    sys.exit(1 if faults else 0)
+    finish(lines, faults, args.report)
 
 
 if __name__ == "__main__":

@@ -2,22 +2,20 @@
 # Scan shift simulation
 
 import argparse
-import os
 import random
 import re
-import shutil
-import subprocess
 import sys
 import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from check_common import (SUPPLIES, compile_testbench, conclude, declare_ports, find_simulator, run_check, simulate,
+                          write_models)
+
 TOP = "if_detector"
 CHAINS = 8
 CLOCKS = ("core_clk", "ring_clk")
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["ring_clk"]
-SRAMS = ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")
-SUPPLIES = {"VPWR": 1, "VPB": 1, "VGND": 0, "VNB": 0}
 SHIFT_PERIOD = 40
 SEED = 20130
 
@@ -326,33 +324,6 @@ def read_outputs(paths):
     return outputs
 
 
-def write_models(build, pdk_root):
-    folder = pdk_root / "sky130A/libs.ref/sky130_sram_macros/verilog"
-    text = ["`timescale 1ns / 1ps"]
-    for name in SRAMS:
-        path = folder / f"{name}.v"
-        if not path.is_file():
-            fail(f"missing SRAM model {path}")
-        source = path.read_text()
-
-        # Silence the per-access messages
-        source, count = re.subn(r"parameter VERBOSE = 1\b", "parameter VERBOSE = 0", source)
-        if count != 1:
-            fail(f"cannot find the VERBOSE parameter in {path}")
-
-        # Declare the memory ahead of its first use, which Icarus cannot bind otherwise
-        memory = re.search(r"^\s*reg\s*\[DATA_WIDTH-1:0\]\s*mem\s*\[0:RAM_DEPTH-1\];\s*$", source, re.MULTILINE)
-        first_reg = re.search(r"^\s*reg\b", source, re.MULTILINE)
-        if not memory or not first_reg:
-            fail(f"cannot find the memory declaration in {path}")
-        source = source[:memory.start()] + source[memory.end():]
-        source = source[:first_reg.start()] + memory.group(0).rstrip() + "\n" + source[first_reg.start():]
-        text.append(source)
-    models = build / "srams.v"
-    models.write_text("\n".join(text))
-    return models
-
-
 def read_record(path):
     chains = defaultdict(list)
     clocks = {}
@@ -458,21 +429,10 @@ def check_structure(tracer, flops, chain, names):
 
 
 def write_testbench(build, ports, cycles):
-    declarations = []
-    connections = []
+    declarations, connections = declare_ports(ports)
     held = {"core_clk": 0, "ring_clk": 0, "core_rst_n": 1, "ring_rst_n": 1, "scan_en": 1, "test_mode": 1}
-    settings = []
-    for name, (direction, width) in ports.items():
-        vector = f"[{width - 1}:0] " if width > 1 else ""
-        if name in SUPPLIES:
-            declarations.append(f"  supply{SUPPLIES[name]} {name};")
-        elif direction == "input":
-            declarations.append(f"  reg {vector}{name};")
-            if name != "scan_in":
-                settings.append(f"    {name} = {held.get(name, 0)};")
-        else:
-            declarations.append(f"  wire {vector}{name};")
-        connections.append(f"    .{name}({name})")
+    settings = [f"    {name} = {held.get(name, 0)};" for name, (direction, _) in ports.items()
+                if direction == "input" and name not in SUPPLIES and name != "scan_in"]
 
     testbench = build / "scan_shift_tb.v"
     half = SHIFT_PERIOD // 2
@@ -514,25 +474,6 @@ endmodule
     return testbench
 
 
-def run(command, log, cwd, timeout, echo=False):
-    started = time.monotonic()
-    with open(log, "w") as output, open(log) as follow:
-        process = subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, text=True)
-        while True:
-            finished = process.poll() is not None
-            for line in follow.readlines():
-                if echo:
-                    print(f"  {line.rstrip()}", flush=True)
-            if finished:
-                break
-            if time.monotonic() - started > timeout:
-                process.kill()
-                process.wait()
-                fail(f"{command[0]} timed out after {timeout} s, see {log}")
-            time.sleep(1)
-    return process.returncode, time.monotonic() - started
-
-
 def best_delay(observed, sequence, cycles):
     best = None
     for delay in range(1, cycles - 16):
@@ -554,21 +495,7 @@ def main():
     started = time.monotonic()
 
     # Find the tools and the cell models
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            fail(f"{tool} is not on PATH")
-    version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
-    found = re.search(r"version (\d+)\.", version)
-    if not found or int(found.group(1)) < 13:
-        fail(f"{shutil.which('iverilog')} is not Icarus Verilog 13 or later")
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT is not set")
-    pdk_root = Path(os.environ["PDK_ROOT"])
-    cells = pdk_root / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-    libraries = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
-    for path in libraries + [args.netlist, args.chains]:
-        if not path.is_file():
-            fail(f"missing {path}")
+    pdk_root, libraries = find_simulator([args.netlist, args.chains])
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     netlist = args.netlist.resolve()
@@ -669,26 +596,12 @@ def main():
     print(f"Wrote {testbench}, {models} and {cycles} cycles of pattern", flush=True)
 
     # Compile
-    defines = ["-DFUNCTIONAL", "-DUNIT_DELAY=#1"] + (["-DUSE_POWER_PINS"] if power else [])
-    image = build / "scan_shift.vvp"
-    command = ["iverilog", *defines, "-s", "scan_shift_tb", "-o", str(image),
-               str(testbench), *map(str, libraries), str(models), str(netlist)]
-    print("Compiling with iverilog", flush=True)
-    code, seconds = run(command, build / "compile.log", build, args.timeout)
-    if code:
-        print((build / "compile.log").read_text()[-3000:])
-        fail(f"iverilog exited with {code}, see {build / 'compile.log'}")
-    print(f"  compiled in {seconds:.0f} s", flush=True)
+    image = compile_testbench(build, "scan_shift", [testbench, *libraries, models, netlist], power, args.timeout)
 
     # Shift
     samples = build / "scan_out.txt"
-    if samples.exists():
-        samples.unlink()
     print(f"Shifting {cycles} cycles at {SHIFT_PERIOD} ns into all chains", flush=True)
-    code, seconds = run(["vvp", "-n", str(image)], build / "simulation.log", build, args.timeout, echo=True)
-    if code or "finished after" not in (build / "simulation.log").read_text():
-        fail(f"vvp exited with {code} before the end, see {build / 'simulation.log'}")
-    print(f"  simulated in {seconds:.0f} s", flush=True)
+    simulate(build, image, samples, args.timeout, "finished after")
 
     # Compare each chain's output with its input, delayed by its length
     lines = samples.read_text().split()
@@ -716,13 +629,8 @@ def main():
             detail += f", {structure[chain]}"
         print(f"FAIL  chain {chain} on {chain_clocks[chain]}: {length} flops, {detail}", flush=True)
 
-    print(f"Run time {time.monotonic() - started:.0f} s", flush=True)
-    if failed:
-        print("SCAN SHIFT FAIL", flush=True)
-        return 1
-    print("SCAN SHIFT PASS", flush=True)
-    return 0
+    return conclude("SCAN SHIFT", started, failed)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_check(main, fail))

@@ -5,10 +5,12 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import tempfile
-import time
+
+# Find check_common beside this script, since openroad -python need not put its folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import finish, run_check, run_session
 
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CELL_LIBS = {
@@ -168,34 +170,8 @@ def run_corner(args, corner, folder):
     if args.spef_dir:
         command += ["--spef-dir", args.spef_dir]
     print(f"Timing the {corner} corner in openroad", flush=True)
-    start = time.monotonic()
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, cwd=PROJECT_ROOT, stdin=subprocess.DEVNULL, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
-    except FileNotFoundError:
-        fail("openroad is not on PATH")
-    except subprocess.TimeoutExpired:
-        fail(f"the {corner} session ran past {SESSION_TIMEOUT} s")
-    with open(log_path) as log:
-        lines = log.read().splitlines()
-    if result.returncode != 0 or not os.path.exists(json_path):
-        print("\n".join(lines[-30:]))
-        fail(f"the {corner} session exited with code {result.returncode}")
-    for line in lines:
-        if line.startswith(("[ERROR", "Error")):
-            print(line)
-            fail(f"the {corner} session reported an error")
-
-    # Pass on the session's warnings
-    warnings = [line for line in lines if line.startswith("[WARNING") and "ORD-0039" not in line]
-    for line in warnings[:5]:
-        print(f"{corner}: {line}")
-    if len(warnings) > 5:
-        print(f"{corner}: {len(warnings) - 5} more warnings")
-    with open(json_path) as handle:
-        srams = json.load(handle)
-    print(f"{corner}: {len(srams)} SRAMs traced in {time.monotonic() - start:.0f} s", flush=True)
+    srams, seconds = run_session(command, PROJECT_ROOT, corner, log_path, json_path, SESSION_TIMEOUT, warnings=True)
+    print(f"{corner}: {len(srams)} SRAMs traced in {seconds:.0f} s", flush=True)
     return srams
 
 
@@ -295,16 +271,8 @@ def main():
                     faults.append(f"{corner}: {len(over)} {kind} registers of {name} exceed the limit, "
                                   f"worst {register} at {skew:+.3f} ns")
     lines.append("")
-    lines += [f"FAIL {fault}" for fault in faults]
-    lines.append(f"{'FAIL' if faults else 'PASS'}: {len(faults)} faults")
-    text = "\n".join(lines)
-    print(text)
-    if args.report:
-        with open(args.report, "w") as handle:
-            handle.write(text + "\n")
-        print(f"Wrote {args.report}")
-    sys.exit(1 if faults else 0)
+    finish(lines, faults, args.report)
 
 
 if __name__ == "__main__":
-    main()
+    run_check(main, fail)

@@ -1,8 +1,8 @@
-Release runs: eco7 and make signoff from a clean clone (r14, rel3)
-==================================================================
+Release runs: eco7 and make signoff from a clean clone (r14, rel3, rel4)
+========================================================================
 
-Two runs took the frozen design and the kit-update ECO to sign-off with signoff's release bars, both at 8
-threads. r14 reused the r13 clone and its build folder, and rel3 began from an empty clone.
+Three runs took the frozen design and the kit-update ECO to sign-off with signoff's release bars, all at 8
+threads. r14 reused the r13 clone and its build folder, and rel3 and rel4 began from an empty clone.
 
 r14
 ---
@@ -94,3 +94,25 @@ with exit 0 at 22:27, 4 hours 59 minutes after it started.
    * - Views against the block, ss / tt / ff (ps)
      - 6.6 / 5.2 / 4.3
      - 7.4 / 4.6 / 4.0
+
+rel4
+----
+
+A clean clone at c3086c5, not moved during the run, ran ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8`` from 22:43. Time by stage: synthesis 3 minutes, floorplan 1, placement 55, clock tree 8,
+global routing with its repairs 39, detailed routing 42, closure and final 34, 3 hours 1 minute to the
+final database. The floorplan, placed, clock tree, routed and final databases and the final netlist were
+byte-identical to rel3's. The global routing database differed from rel3's in one count of one list
+(0x1648 against 0x1647) and was equal to r13's; the routed databases of r12, r13, rel3 and rel4 are all
+the same.
+
+Both parts reached their verdict, read from the log during the run::
+
+   SIGNOFF PASS if_detector: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS if_detector_eco: 31 passed; not applicable: lock, levels, faults
+
+with every figure but the bench's run time equal to rel3's, all eight own checks of the frozen part
+passing, and the ECO rebuilding eco7 byte for byte (final database MD5 1237f142..., netlist
+c6e578fb...). The machine was then shut down, about 4 hours 50 minutes into the run, while the ECO's
+views check was still running; ``make signoff`` never ended, and its build folder and log were lost with
+the machine. rel4 is therefore not a completed run, and no release is named from it.

@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 It runs signoff's lock, design, bench, coverage and mutant checks and the bench with assertions,
 synthesizes, floorplans and places the
 block globally in `build/ci`, then runs `signoff run --early` on that database and
-`scripts/check_floorplan.py`. It took 15 minutes in a clean clone with an empty HOME (commit 8d367ee).
+`scripts/check_floorplan.py`. It took 18 minutes through `.ci/run` in a clean clone with an empty HOME (commit c8f864d, 4 threads).
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about an
 hour at 8 threads), `make cts`, `make global_route`, `make route`, `make final` (the closure stage on the

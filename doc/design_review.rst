@@ -214,7 +214,9 @@ after run r10. Where their fix is not yet made, the row says so under Covered by
      - medium
      - The check also follows port 1 wherever it is used, which is the NCO table only, with the ``dout1``
        capture registers and the ``addr1`` and ``csb1`` launch registers against ``clk1``.
-     - not yet covered
+     - ``scripts/sram_clock_skew.py`` follows port 1 where its read data is captured. On run rel5's clock
+       tree database (placement estimates) the NCO table's port 1 registers read -0.517 to -0.736 ns from
+       ``clk1`` at ss, outside the window; the release databases were built without a fix
    * - DR23
      - Port 1 is tied off on nine SRAMs, but the wrappers connect its ``clk1`` to the clock. By the
        changed rule each such pin takes its buffer at port 0's capture leaf on the pin edge, while

@@ -390,7 +390,8 @@ than 0.25 ns from its clock at ss. A clock wire of over 300 um from its driver t
 or clock gate gets a repeater at its sinks. Each SRAM's clock must
 reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
 path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks
-this on the clock tree and the final database. After the tree is built, the constraints are read again
+this on the clock tree and the final database, for port 0 of every SRAM and for port 1 wherever its read
+data is captured, which is the NCO table's. After the tree is built, the constraints are read again
 so that port delays count from its mean arrival, and setup is repaired to +0.3 ns at ss and hold to
 +0.15 ns at ff.
 

@@ -17,7 +17,9 @@ CELL_LIBS = {
     "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
     "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
 }
-LAUNCH_PINS = ("addr0", "din0", "csb0", "web0")
+# Port 1 of the 1rw1r macros is read-only: it has no din1 or web1, so only addr1 and csb1 launch into it
+PORTS = (0, 1)
+LAUNCH_PINS = ("addr", "din", "csb", "web")
 SESSION_TIMEOUT = 3 * 3600
 
 
@@ -130,32 +132,37 @@ def measure(args):
         raise RuntimeError(f"clocks {ideal} are not propagated")
     timing = Timing(design)
 
-    # Follow each SRAM's port 0 to its registers
+    # Follow each SRAM port to its registers: port 0 always, port 1 where its read data is captured
     srams = []
     for inst in design.getBlock().getInsts():
         if not inst.getMaster().isBlock() or inst.findITerm("clk0") is None:
             continue
-        capture = set()
-        launch = set()
-        unregistered = 0
-        for iterm in inst.getITerms():
-            pin = iterm.getMTerm().getName().split("[")[0]
-            if pin == "dout0":
-                capture |= captures(design, iterm)
-            elif pin in LAUNCH_PINS and iterm.getNet() is not None:
-                register = launcher(design, iterm)
-                if register is None:
-                    unregistered += 1
-                else:
-                    launch.add(register)
-        srams.append({
-            "name": inst.getName().replace("\\", ""),
-            "clock": clock_arrival(design, timing, inst, "clk0"),
-            "capture": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in capture},
-            "launch": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in launch},
-            "unregistered": unregistered,
-        })
-        print(f"{srams[-1]['name']}: {len(capture)} capture and {len(launch)} launch registers", flush=True)
+        for port in PORTS:
+            capture = set()
+            launch = set()
+            unregistered = 0
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName().split("[")[0]
+                if pin == f"dout{port}":
+                    capture |= captures(design, iterm)
+                elif pin in [name + str(port) for name in LAUNCH_PINS] and iterm.getNet() is not None:
+                    register = launcher(design, iterm)
+                    if register is None:
+                        unregistered += 1
+                    else:
+                        launch.add(register)
+            if port != 0 and not capture:
+                continue
+            srams.append({
+                "name": inst.getName().replace("\\", ""),
+                "port": port,
+                "clock": clock_arrival(design, timing, inst, f"clk{port}"),
+                "capture": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in capture},
+                "launch": {reg.getName().replace("\\", ""): clock_arrival(design, timing, reg) for reg in launch},
+                "unregistered": unregistered,
+            })
+            print(f"{srams[-1]['name']} port {port}: {len(capture)} capture and {len(launch)} launch registers",
+                  flush=True)
 
     with open(args.json, "w") as handle:
         json.dump(srams, handle)
@@ -186,7 +193,8 @@ def span(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock skew between each SRAM's clk0 and its port 0 registers")
+    parser = argparse.ArgumentParser(description="Clock skew between each SRAM port's clock and its registers: port 0 of every SRAM, "
+                                     "port 1 wherever its read data is captured")
     parser.add_argument("--odb", required=True, help="database after the clock tree")
     parser.add_argument("--kit", required=True, help="folder with the SRAM Liberty copies")
     parser.add_argument("--cell-lib-dir", help="folder with the standard cell Liberty, else the installed kit's")
@@ -194,6 +202,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints, relative to the project root")
     parser.add_argument("--limit", type=float, default=0.3, help="largest allowed |skew| in ns")
     parser.add_argument("--srams", type=int, default=10, help="least number of SRAMs expected")
+    parser.add_argument("--port1", type=int, default=1, help="least number of SRAMs whose port 1 is read")
     parser.add_argument("--report", help="file for the tables")
     parser.add_argument("--corner", choices=sorted(CELL_LIBS), help=argparse.SUPPRESS)
     parser.add_argument("--json", help=argparse.SUPPRESS)
@@ -235,26 +244,30 @@ def main():
         results = {corner: run_corner(args, corner, folder) for corner in CELL_LIBS}
 
     # Tabulate and judge
-    lines = [f"SRAM clock skew, register clock minus SRAM clk0, late rising arrivals in ns, "
+    lines = [f"SRAM clock skew, register clock minus the SRAM port's clock (clk0 or clk1), late rising arrivals in ns, "
              f"limit {args.limit:.3f}", f"Database {args.odb}",
              f"Standard cell Liberty {args.cell_lib_dir}",
              f"Parasitics {'from ' + args.spef_dir if args.spef_dir else 'estimated from placement'}"]
     faults = []
     for corner, srams in results.items():
         lines += ["", f"Corner {corner}",
-                  f"{'SRAM':<48} {'clk0':>6} {'capture':>7} {'min':>7} {'max':>7} {'launch':>6} {'min':>7} {'max':>7}"
+                  f"{'SRAM':<48} {'port':>4} {'clock':>6} {'capture':>7} {'min':>7} {'max':>7} {'launch':>6} {'min':>7} {'max':>7}"
                   f" {'unreg':>5}"]
-        if len(srams) < args.srams:
-            faults.append(f"{corner}: {len(srams)} SRAMs found, {args.srams} expected")
-        for sram in sorted(srams, key=lambda item: item["name"]):
-            name = sram["name"]
+        found = sum(1 for sram in srams if sram["port"] == 0)
+        if found < args.srams:
+            faults.append(f"{corner}: {found} SRAMs found, {args.srams} expected")
+        read = sum(1 for sram in srams if sram["port"] == 1)
+        if read < args.port1:
+            faults.append(f"{corner}: {read} SRAMs with port 1 read, {args.port1} expected")
+        for sram in sorted(srams, key=lambda item: (item["name"], item["port"])):
+            name = f"{sram['name']} port {sram['port']}"
             if sram["clock"] is None:
-                faults.append(f"{corner}: {name} has no clock arrival at clk0")
-                lines.append(f"{name:<48} {'-':>6}")
+                faults.append(f"{corner}: {name} has no clock arrival at clk{sram['port']}")
+                lines.append(f"{sram['name']:<48} {sram['port']:4d} {'-':>6}")
                 continue
             capture = skews(sram, "capture")
             launch = skews(sram, "launch")
-            lines.append(f"{name:<48} {sram['clock']:6.3f} {len(sram['capture']):7d} {span(capture)} "
+            lines.append(f"{sram['name']:<48} {sram['port']:4d} {sram['clock']:6.3f} {len(sram['capture']):7d} {span(capture)} "
                          f"{len(sram['launch']):6d} {span(launch)} {sram['unregistered']:5d}")
             if not sram["capture"]:
                 faults.append(f"{corner}: {name} has no capture register")

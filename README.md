@@ -49,7 +49,7 @@ source is named. rel3 rebuilt r12e's final database byte for byte and its sign-o
 | Clock slew 150 ps at tt | met, worst 125 ps | signoff clocks, r12e |
 | Taps within 15 um, LVS | met, worst 13.8 um; LVS clean | signoff placement and lvs, r12e |
 | DRC | clean | signoff drc, r12e |
-| SRAM clock within 0.3 ns of its registers | met, worst -0.291 ns at ss | `scripts/sram_clock_skew.py`, r12e |
+| SRAM clock within 0.3 ns of its registers | port 0 of every SRAM: met, worst -0.291 ns at ss (r12e). Port 1 of the NCO table, which the check follows after release 1.1: not met, its registers -0.517 to -0.736 ns from `clk1` at ss on the clock tree database (placement estimates, rel5) | `scripts/sram_clock_skew.py`, r12e and rel5 |
 | Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, r12e |
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
@@ -75,7 +75,12 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
 - Signoff's bench check builds the bench without the RTL's assertions; `make assertions` stands in
   (pending row with a 'tool:' reason).
-- The SRAM clock skew check follows port 0 only, and the plan's review rows DR15 to DR23 name further
+- The NCO table's port 1 misses the plan's 0.3 ns window between an SRAM clock and its registers. The
+  SRAM clock skew check follows port 1 after release 1.1 (until then it followed port 0 only, and the
+  release checks above passed on port 0): on rel5's clock tree database its 32 capture and 10 launch
+  registers read -0.517 to -0.736 ns from `clk1` at ss. The tree puts `clk1` behind two buffers, one
+  beside the capture leaf 493 um from the pin and one at the pin, and the closure stage trimmed port 0
+  only. Setup and hold of those paths pass sign-off. The plan's review rows DR15 to DR23 name further
   weaknesses of the floorplan and clock tree changes (`doc/design_review.rst`).
 - The closure stage splits a clock net over the slew limit, and its twins reach their loads 0.25 to
   0.33 ns earlier than the driver they stand beside did (placement estimate); on r12e that moved the

@@ -385,8 +385,9 @@ clocked 0.85 to 1.83 ns after their SRAMs at ss. Each gate whose registers write
 clock from the point of its delay chain that brings their mean arrival nearest to the SRAM clock pin, in
 passes over all four gates until none moves, since each move loads the chain that the others hang on, and
 delay buffers left without a load are removed. On the routed database, the closure stage resizes an SRAM's
-clock buffer, and puts a delay cell ahead of it, wherever one of its port 0 registers still stands more
-than 0.25 ns from its clock at ss. A clock wire of over 300 um from its driver to a register
+clock buffer, puts a delay cell ahead of it or, where the SRAM's clock lags, takes its buffer chain's
+input one tree level up, wherever one of a port's registers still stands more than 0.25 ns from its
+clock at ss. A clock wire of over 300 um from its driver to a register
 or clock gate gets a repeater at its sinks. Each SRAM's clock must
 reach it within 0.3 ns of its capture and launch registers at both corners, which keeps most of the read
 path's 5 ns and leaves the write side's hold to the repair margin. ``scripts/sram_clock_skew.py`` checks

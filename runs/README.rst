@@ -294,5 +294,41 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r14-release.rst
+   * - rel4
+     - clean clone at c3086c5
+     - ``make signoff SIGNOFF_FLAGS=--release``: every database byte-identical to rel3's; SIGNOFF PASS of
+       both configurations read from the log, then cut off by the machine's shutdown before make ended
+     - +0.352 (ECO +0.267)
+     - 0
+     - +0.062 (ECO +0.064)
+     - as r13
+     - 0
+     - 695,103
+     - 73,817
+     - r14-release.rst
+   * - rel5
+     - clean clone at c8f864d, replaced machine
+     - ``make signoff SIGNOFF_FLAGS=--release`` to the final database, byte-identical to rel3's; stopped
+       during sign-off at the end of its session
+     - not signed off (database as rel3's)
+     - not signed off
+     - not signed off
+     - not read
+     - not run
+     - 695,103
+     - 73,817
+     - r14-release.rst
+   * - trial6
+     - fd63b10 with the changed SRAM clock trim
+     - closure stage on a copy of rel5's routed database: the NCO table's clk1 tapped one tree level up,
+       -0.633 to -0.267 ns in the closure's reading; not signed off
+     - not signed off
+     - not signed off
+     - not signed off
+     - as r13
+     - not run
+     - 695,103
+     - 73,817
+     - r15-sram-port1.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -1,8 +1,9 @@
-Release runs: eco7 and make signoff from a clean clone (r14, rel3, rel4)
-========================================================================
+Release runs: eco7 and make signoff from a clean clone (r14, rel3, rel4, rel5)
+==============================================================================
 
-Three runs took the frozen design and the kit-update ECO to sign-off with signoff's release bars, all at 8
-threads. r14 reused the r13 clone and its build folder, and rel3 and rel4 began from an empty clone.
+Four runs took the frozen design and the kit-update ECO towards sign-off with signoff's release bars, all
+at 8 threads. r14 reused the r13 clone and its build folder, and rel3, rel4 and rel5 began from an empty
+clone. rel3 ended; rel4 and rel5 did not.
 
 r14
 ---
@@ -116,3 +117,20 @@ passing, and the ECO rebuilding eco7 byte for byte (final database MD5 1237f142.
 c6e578fb...). The machine was then shut down, about 4 hours 50 minutes into the run, while the ECO's
 views check was still running; ``make signoff`` never ended, and its build folder and log were lost with
 the machine. rel4 is therefore not a completed run, and no release is named from it.
+
+rel5
+----
+
+A clean clone at c8f864d, on a machine that had replaced rel4's, ran ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8`` from 03:40. Time by stage: synthesis 4 minutes, floorplan 1, placement 77, clock tree 11,
+global routing with its repairs 100, detailed routing 58, closure and final 44, 4 hours 54 minutes to the
+final database, against rel4's 3 hours 1 minute on the earlier machine. Its global routing database
+differed from rel4's and r13's (MD5 16d36653... against a7d6b9fe...), but the routed database and
+everything after it came out byte-identical to rel3's::
+
+   c5e5b48017fb76a9c0b0be973bc53229  build/if_detector/route.odb   (rel3, rel4, r12, r13: the same)
+   8c3bfe65c570331769fb2e26dd819a50  build/if_detector/final.odb   (r12e, rel3, rel4: the same)
+   83f2ffdc5bcbb983dc9e4c1a4d7720b7  build/if_detector/final.v     (r12e, rel3, rel4: the same)
+
+Its sign-off had started when the session that ran it had to end; it was stopped there, with no verdict.
+Its final database served the port 1 measurement in ``runs/r15-sram-port1.rst``.

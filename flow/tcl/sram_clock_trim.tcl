@@ -1,12 +1,15 @@
 # SRAM clock trim
 
-# Where a port 0 register of an SRAM stands more than 0.25 ns from the SRAM's clock at ss, resize the
-# clk0 buffer and put a delay cell ahead of it, whichever brings the registers nearest. The tree builder
+# Where a register of an SRAM port stands more than 0.25 ns from that port's clock pin at ss, resize the
+# pin's buffer and put a delay cell ahead of it, whichever brings the registers nearest. Port 0 is
+# trimmed on every SRAM, port 1 where it has registers, which is the NCO table only: on the clock tree
+# database of run rel5 its clk1 lagged its registers by 0.52 to 0.74 ns (placement estimates), behind
+# a buffer at the capture leaf and a second at the pin, 493 um away. The tree builder
 # balances the registers' leaves, but the SRAM clock buffers hang on the nets above them: in r12 that
 # left the write data registers of average buffer 0 +0.39 ns after its clock (placement estimate), and
 # r11b's FIR a1 and a2 write registers +0.43 and +0.46 ns (extracted), against the 0.3 ns that the plan
 # allows. Each choice keeps the clock pin's slew within the limit of the clock slew repair.
-proc sram_port_registers {macro} {
+proc sram_port_registers {macro port} {
   set registers [dict create]
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -16,7 +19,7 @@ proc sram_port_registers {macro} {
     }
 
     # Follow read data forward through buffers and inverters to a register's D pin
-    if {[string match {dout0*} $pin]} {
+    if {[string match "dout$port*" $pin]} {
       set nets [list $net]
       while {[llength $nets]} {
         set nets [lassign $nets current]
@@ -40,7 +43,7 @@ proc sram_port_registers {macro} {
     }
 
     # Follow address, data and controls back through buffers and inverters to a register
-    if {[regexp {^(addr0|din0|csb0|web0)} $pin]} {
+    if {[regexp "^(addr|din|csb|web)$port" $pin]} {
       for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
         foreach other [$net getITerms] {
@@ -66,8 +69,8 @@ proc sram_port_registers {macro} {
   return [dict values $registers]
 }
 
-proc sram_worst_skew {macro registers} {
-  set clock [get_property [get_pins [$macro getName]/clk0] arrival_max_rise]
+proc sram_worst_skew {macro registers port} {
+  set clock [get_property [get_pins [$macro getName]/clk$port] arrival_max_rise]
   set worst 0.0
   foreach register $registers {
     set skew [expr {[get_property [get_pins [$register getName]/CLK] arrival_max_rise] - $clock}]
@@ -78,7 +81,11 @@ proc sram_worst_skew {macro registers} {
   return $worst
 }
 
-# Put a delay cell ahead of a clock buffer, or take it away again
+# Put a delay cell ahead of a clock buffer, or take it away again. A pin's connection or disconnection,
+# and a change of master, drop the parasitics of its net, so each touched net is estimated again:
+# without that, the NCO table's 493 um clk1 wire read 0.21 ns faster after one trial delay cell (clock
+# tree database of run rel5, placement estimates), and the trim kept a choice that it read at +0.104 ns
+# and that read -0.441 ns once estimated again.
 proc add_clock_delay {buffer master} {
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
@@ -93,6 +100,7 @@ proc add_clock_delay {buffer master} {
   [$delay findITerm A] connect $parent
   [$delay findITerm X] connect $net
   $input connect $net
+  estimate_nets [list $parent $net]
   return $delay
 }
 proc remove_clock_delay {buffer delay} {
@@ -102,6 +110,7 @@ proc remove_clock_delay {buffer delay} {
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
   [$buffer findITerm A] connect $parent
+  estimate_nets [list $parent]
 }
 
 # Where the SRAM's clock lags its registers by more than the limit, no delay can help: on the ECO of
@@ -109,9 +118,10 @@ proc remove_clock_delay {buffer delay} {
 # The head of the SRAM's own buffer chain (the buffers that drive one load each, from clk0 back to the
 # tree) then takes its input one tree level up, from the input of the tree buffer that feeds it, where
 # that buffer does not invert, that brings the registers nearer, and the upper net's loads stay within
-# the slew limit that the clock split keeps.
-proc chain_head {macro} {
-  set net [[$macro findITerm clk0] getNet]
+# the slew limit that the clock split keeps. An antenna diode on a chain net is not counted as a load: on
+# the routed database of run rel5 the NCO table's clk1 net had one, and the chain was not found.
+proc chain_head {macro port} {
+  set net [[$macro findITerm clk$port] getNet]
   set head ""
   for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -119,7 +129,7 @@ proc chain_head {macro} {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
-      } elseif {[$other isInputSignal]} {
+      } elseif {[$other isInputSignal] && ![string match *__diode_* [[[$other getInst] getMaster] getName]]} {
         incr loads
       }
     }
@@ -146,9 +156,19 @@ proc estimate_nets {nets} {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
 }
+# The nets on a buffer's input and output, whose parasitics a change of its master drops
+proc buffer_nets {buffer} {
+  set nets {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
 # The tree net one level above the head of the SRAM's own chain, or "" where there is none
-proc upper_tap {macro} {
-  set head [chain_head $macro]
+proc upper_tap {macro port} {
+  set head [chain_head $macro $port]
   if {$head eq ""} {
     return ""
   }
@@ -179,81 +199,85 @@ proc trim_sram_clocks {upper_slew_limit} {
   set trim_slew_limit 0.22
   set trim_delays {none clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
   foreach macro [[ord::get_db_block] getInsts] {
-    if {![[$macro getMaster] isBlock] || [$macro findITerm clk0] eq "NULL"} {
-      continue
-    }
-    set registers [sram_port_registers $macro]
-    if {![llength $registers]} {
-      continue
-    }
-    set start [sram_worst_skew $macro $registers]
-    set buffer [pin_driver [get_pins [$macro getName]/clk0]]
-    if {abs($start) <= $trim_limit || $buffer eq ""
-        || [[ord::get_db_block] findInst [$buffer getName]_delay] ne "NULL"
-        || ![regexp {^(.*__clkbuf)_(\d+)$} [[$buffer getMaster] getName] -> base drive]} {
-      continue
-    }
-
-    # Try each delay cell with each drive, from the chain's own tap and, where the SRAM's clock lags,
-    # from one level up; keep the best that meets the clock pin's slew limit and the upper net's
-    set original [$buffer getMaster]
-    set best [list stay none $original]
-    set best_skew $start
-    set taps [list stay]
-    set tap ""
-    if {$start < -$trim_limit} {
-      set tap [upper_tap $macro]
-      if {$tap ne ""} {
-        lappend taps up
+    foreach port {0 1} {
+      if {![[$macro getMaster] isBlock] || [$macro findITerm clk$port] eq "NULL"} {
+        continue
       }
-    }
-    foreach where $taps {
+      set registers [sram_port_registers $macro $port]
+      if {![llength $registers]} {
+        continue
+      }
+      set start [sram_worst_skew $macro $registers $port]
+      set buffer [pin_driver [get_pins [$macro getName]/clk$port]]
+      if {abs($start) <= $trim_limit || $buffer eq ""
+          || [[ord::get_db_block] findInst [$buffer getName]_delay] ne "NULL"
+          || ![regexp {^(.*__clkbuf)_(\d+)$} [[$buffer getMaster] getName] -> base drive]} {
+        continue
+      }
+
+      # Try each delay cell with each drive, from the chain's own tap and, where the SRAM's clock lags,
+      # from one level up; keep the best that meets the clock pin's slew limit and the upper net's
+      set original [$buffer getMaster]
+      set best [list stay none $original]
+      set best_skew $start
+      set taps [list stay]
+      set tap ""
+      if {$start < -$trim_limit} {
+        set tap [upper_tap $macro $port]
+        if {$tap ne ""} {
+          lappend taps up
+        }
+      }
+      foreach where $taps {
+        if {$where eq "up"} {
+          move_tap $tap up
+        }
+        foreach delay_cell $trim_delays {
+          set delay ""
+          if {$delay_cell ne "none"} {
+            set delay [add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]]
+          }
+          foreach size {4 8 16} {
+            set master [[ord::get_db] findMaster ${base}_$size]
+            if {$master eq "NULL"} {
+              continue
+            }
+            $buffer swapMaster $master
+            estimate_nets [buffer_nets $buffer]
+            set skew [sram_worst_skew $macro $registers $port]
+            set slew [get_property [get_pins [$macro getName]/clk$port] slew_max]
+            if {$where eq "up" && [net_worst_slew [lindex $tap 2]] > $upper_slew_limit} {
+              continue
+            }
+            if {$slew <= $trim_slew_limit && abs($skew) < abs($best_skew) - 0.01} {
+              set best [list $where $delay_cell $master]
+              set best_skew $skew
+            }
+          }
+          if {$delay ne ""} {
+            remove_clock_delay $buffer $delay
+          }
+        }
+        if {$where eq "up"} {
+          move_tap $tap stay
+        }
+      }
+      lassign $best where delay_cell master
+      set tapped ""
       if {$where eq "up"} {
         move_tap $tap up
-      }
-      foreach delay_cell $trim_delays {
-        set delay ""
-        if {$delay_cell ne "none"} {
-          set delay [add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]]
-        }
-        foreach size {4 8 16} {
-          set master [[ord::get_db] findMaster ${base}_$size]
-          if {$master eq "NULL"} {
-            continue
-          }
-          $buffer swapMaster $master
-          set skew [sram_worst_skew $macro $registers]
-          set slew [get_property [get_pins [$macro getName]/clk0] slew_max]
-          if {$where eq "up" && [net_worst_slew [lindex $tap 2]] > $upper_slew_limit} {
-            continue
-          }
-          if {$slew <= $trim_slew_limit && abs($skew) < abs($best_skew) - 0.01} {
-            set best [list $where $delay_cell $master]
-            set best_skew $skew
-          }
-        }
-        if {$delay ne ""} {
-          remove_clock_delay $buffer $delay
+        set tapped ", tapped one level up on [[lindex $tap 2] getName]"
+        if {[info exists ::estimated_nets]} {
+          lappend ::estimated_nets [[lindex $tap 1] getName] [[lindex $tap 2] getName]
         }
       }
-      if {$where eq "up"} {
-        move_tap $tap stay
+      $buffer swapMaster $master
+      if {$delay_cell ne "none"} {
+        add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]
       }
+      utl::report [format "%s/clk%d: %d registers, worst %+.3f ns, %s as %s after %s%s, worst now %+.3f ns" \
+        [$macro getName] $port [llength $registers] $start [$buffer getName] [$master getName] $delay_cell $tapped \
+        $best_skew]
     }
-    lassign $best where delay_cell master
-    set tapped ""
-    if {$where eq "up"} {
-      move_tap $tap up
-      set tapped ", tapped one level up on [[lindex $tap 2] getName]"
-      if {[info exists ::estimated_nets]} {
-        lappend ::estimated_nets [[lindex $tap 1] getName] [[lindex $tap 2] getName]
-      }
-    }
-    $buffer swapMaster $master
-    if {$delay_cell ne "none"} {
-      add_clock_delay $buffer [[ord::get_db] findMaster sky130_fd_sc_hd__$delay_cell]
-    }
-    utl::report [format "%s/clk0: %d registers, worst %+.3f ns, %s as %s after %s%s, worst now %+.3f ns" \
-      [$macro getName] [llength $registers] $start [$buffer getName] [$master getName] $delay_cell $tapped $best_skew]
   }
 }

@@ -15,12 +15,25 @@ func and shift, and every own check of both passed. The clone began at commit a1
 `--release`; the commits in between change no input of a flow stage (`runs/r14-release.rst`). Release 1.0
 (commit b79578a, tag `v1.0`) was handed off before that sign-off, from the same databases.
 
+Two later runs from an empty clone repeated it without moving the clone (`runs/r14-release.rst`). rel4, at
+commit c3086c5, reached SIGNOFF PASS of both configurations with every database as rel3's, and was then
+cut off by a shutdown of its machine before `make signoff` ended. rel5, at commit c8f864d on a replaced
+machine, rebuilt the routed and final databases and the netlist byte for byte, 4 hours 54 minutes to the
+final database, and was stopped during sign-off at the end of its session.
+
+**The head of main is not signed off.** After release 1.1 the SRAM clock skew check was extended to port
+1, and it fails on the release databases: the NCO table's port 1 registers stand up to 0.633 ns from
+`clk1` at ss, against the plan's 0.3 ns (`runs/r15-sram-port1.rst`). The closure stage's SRAM clock trim
+now covers port 1 as well; on rel5's routed database it brought that port to -0.267 ns in the closure's own
+reading (trial6b), but the changed stage has not been run through the final database, sign-off or the
+kit-update ECO. Release 1.1 remains the signed-off hand-off.
+
 The frozen design's final database, rebuilt byte for byte in rel3, is r12e's: r12's routed database
 through the closure stage (`runs/r12e-closed.rst`). It has setup +0.352 ns at ss and hold +0.062 ns at ff,
 no pin over its slew or capacitance limit, clock slew 125 ps, taps within 13.8 um, clean DRC and LVS,
 antennas, the RTL comparison, 183 mW and IR drop 0.44%, all within 2% of the record in `runs/signoff.csv`.
 The project's own checks passed: floorplan and scan chains, scan shift through all eight chains, four-state
-simulation, hold buffers (0.80% of cell area), SRAM clock skew (worst -0.291 ns at ss), the setup margin
+simulation, hold buffers (0.80% of cell area), SRAM clock skew on port 0 (worst -0.291 ns at ss), the setup margin
 for the kit update, the views against the block (6.6 ps) and the bench with assertions.
 
 The kit-update ECO (eco7, byte-identical in r14 and rel3) replaced 5,919 withdrawn instances and changed or
@@ -49,7 +62,7 @@ source is named. rel3 rebuilt r12e's final database byte for byte and its sign-o
 | Clock slew 150 ps at tt | met, worst 125 ps | signoff clocks, r12e |
 | Taps within 15 um, LVS | met, worst 13.8 um; LVS clean | signoff placement and lvs, r12e |
 | DRC | clean | signoff drc, r12e |
-| SRAM clock within 0.3 ns of its registers | port 0 of every SRAM: met, worst -0.291 ns at ss (r12e). Port 1 of the NCO table, which the check follows after release 1.1: not met, its registers -0.517 to -0.736 ns from `clk1` at ss on the clock tree database (placement estimates, rel5) | `scripts/sram_clock_skew.py`, r12e and rel5 |
+| SRAM clock within 0.3 ns of its registers | port 0 of every SRAM: met, worst -0.291 ns at ss. Port 1 of the NCO table, which the check follows after release 1.1: **not met**, its registers -0.481 to -0.633 ns from `clk1` at ss (-0.170 to -0.232 at ff) on the release's final database, extracted with the kit's rules | `scripts/sram_clock_skew.py`, r12e (port 0) and rel5's final database (port 1) |
 | Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, r12e |
 | Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, r12e |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, r12e |
@@ -77,11 +90,18 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
   (pending row with a 'tool:' reason).
 - The NCO table's port 1 misses the plan's 0.3 ns window between an SRAM clock and its registers. The
   SRAM clock skew check follows port 1 after release 1.1 (until then it followed port 0 only, and the
-  release checks above passed on port 0): on rel5's clock tree database its 32 capture and 10 launch
-  registers read -0.517 to -0.736 ns from `clk1` at ss. The tree puts `clk1` behind two buffers, one
-  beside the capture leaf 493 um from the pin and one at the pin, and the closure stage trimmed port 0
-  only. Setup and hold of those paths pass sign-off. The plan's review rows DR15 to DR23 name further
-  weaknesses of the floorplan and clock tree changes (`doc/design_review.rst`).
+  release checks above passed on port 0): on the release's final database its 32 capture and 10 launch
+  registers read -0.481 to -0.633 ns from `clk1` at ss. The tree puts `clk1` behind two buffers, one
+  beside the capture leaf 493 um from the pin and one at the pin, and the release's closure stage trimmed
+  port 0 only. Setup and hold of those paths pass sign-off. `make signoff` at the head of main fails on
+  this check until a run with the changed closure stage shows otherwise.
+- The closure stage's SRAM clock trim changed after release 1.1: it trims port 1 where read, estimates
+  again every net that a trial edit touches (a trial delay cell had dropped a 493 um wire's parasitics,
+  so that the trim read 0.21 ns too early), and passes over antenna diodes when it looks for a clock pin's
+  buffer chain. It has run only in trial6, a closure stage on rel5's routed database, whose clk1 reading
+  of -0.267 ns leaves 33 ps inside the plan's window. A full `make signoff` with it is the next run.
+- The plan's review rows DR15 to DR23 name further weaknesses of the floorplan and clock tree changes
+  (`doc/design_review.rst`).
 - The closure stage splits a clock net over the slew limit, and its twins reach their loads 0.25 to
   0.33 ns earlier than the driver they stand beside did (placement estimate); on r12e that moved the
   MAC gates of FIRs a2 and b2 and the sum gate of the averaging unit, with hold at ff left at +0.062 ns.
@@ -111,7 +131,7 @@ runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
 rules, repairs clock slew at register and SRAM clock pins, splits a clock net over the slew limit
-onto twin drivers for its far loads, trims each SRAM's clock where a port 0 register stands over 0.25 ns
+onto twin drivers for its far loads, trims each SRAM port's clock (port 0, and port 1 where read) where one of its registers stands over 0.25 ns
 from it, buffers SRAM outputs still over their capacitance limit, repairs slew, capacitance, setup (to
 +0.35 ns at ss) and hold against the func constraints, sizes up the drivers of pins still over 80% of the
 slew limit or buffers their far loads halfway, legalizes only new and resized cells, reroutes the changed
@@ -134,7 +154,10 @@ hour 47 minutes from the final database: synthesis with the updated Liberty 4 mi
 11 minutes (21,206, 142 and 16 nets rerouted), the report and GDS 4, the views 2, the sign-off command 33
 and the own checks 9. In rel3, `make signoff` from a clean clone took 4 hours 59 minutes: 3 hours 8 minutes
 to the final database (placement 54 minutes, global routing 48, detailed routing 40, closure 34), then the
-frozen part, about an hour, beside the ECO part's 1 hour 51 minutes. At one reading in rel3 the frozen
+frozen part, about an hour, beside the ECO part's 1 hour 51 minutes. Machines differ: on the machine of
+rel5 the same 8-thread flow took 4 hours 54 minutes to the final database (placement 77 minutes, clock tree
+11, global routing 100, detailed routing 58, closure 44), so a whole `make signoff` there needs about 8
+hours, more than one working session. At one reading in rel3 the frozen
 sign-off and the ECO held 27 GB of memory between them, so leave no other large run beside them (a third
 sign-off beside them was killed for memory in r14).
 

@@ -319,12 +319,13 @@ parasitics extracted from the final layout.
      - 73,817
      - r14-release.rst
    * - trial6
-     - fd63b10 with the changed SRAM clock trim
-     - closure stage on a copy of rel5's routed database: the NCO table's clk1 tapped one tree level up,
-       -0.633 to -0.267 ns in the closure's reading; not signed off
-     - not signed off
-     - not signed off
-     - not signed off
+     - fd63b10 with the SRAM clock trim of 8306054 (trial6 without its diode fix, trial6b with it)
+     - closure stage round 1 on a copy of rel5's routed database: the NCO table's clk1 tapped one tree
+       level up, its registers from -0.633 to -0.164 ns at ss (extracted), SRAM clock skew check passing;
+       not signed off
+     - +0.353 (closure's reading)
+     - not read
+     - +0.062 (closure's reading)
      - as r13
      - not run
      - 695,103

@@ -98,5 +98,19 @@ closure read::
    u_front_end/u_nco/u_table/u_macro/clk1: 34 registers, worst -0.633 ns, ..._clk1_pin_clkbuf as sky130_fd_sc_hd__clkbuf_8 after none, tapped one level up on clknet_5_12_0_core_clk_regs, worst now -0.267 ns
 
 and trimmed average buffers 0 and 2 on port 0 as the release's closure did (-0.269 and +0.186 ns, against
--0.274 and +0.225 ns there). -0.267 ns is inside the plan's 0.3 ns but outside the trim's own 0.25 ns
-goal, with 33 ps to spare: one tree level is the only step of that size that the trim has.
+-0.274 and +0.225 ns there). The trim reads moved nets with placement estimates; its -0.267 ns is inside
+the plan's 0.3 ns but outside the trim's own 0.25 ns goal.
+
+Round 1 left setup +0.353 ns at ss and hold +0.062 ns at ff in the closure's reading, and two pins over
+the slew limit for round 2, as the release's round 1 did (+0.353, +0.062, two pins). Its database
+(``closure_round1.odb``), extracted with the kit's rules and checked with the port 1 check, passed::
+
+   u_front_end/u_nco/u_table/u_macro   port 1  ss: clock 4.330  capture -0.164 +0.008  launch -0.127 -0.076
+                                               ff: clock 1.639  capture -0.048 +0.021  launch -0.035 -0.013
+   PASS: 0 faults
+
+with port 0 as on the release database (worst -0.291 ns at ss, average buffer 0). Extracted, the tapped
+chain reads 0.10 ns earlier than the trim's estimate.
+
+Not run with the changed stage: round 2 to its end, the final database, sign-off, the own checks on the
+final database and the kit-update ECO. Those are the next run.

@@ -10,7 +10,7 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 Release 1.1 is commit 6e866d8, tagged `v1.1`. One `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone (run rel3, 8 threads, 5 hours) gave **SIGNOFF PASS** under signoff's release bars for the frozen
 design `if_detector` (30 groups) and for the kit-update ECO `if_detector_eco` (31 groups), each in modes
-func and shift, and every own check of both passed. The clone began at commit a13fe2b and was moved to
+func and shift, and every own check of both passed (the SRAM clock skew check then followed port 0 only). The clone began at commit a13fe2b and was moved to
 6e866d8 during detailed routing, so that the sign-off steps would not stop on `--record` under
 `--release`; the commits in between change no input of a flow stage (`runs/r14-release.rst`). Release 1.0
 (commit b79578a, tag `v1.0`) was handed off before that sign-off, from the same databases.

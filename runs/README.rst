@@ -320,9 +320,9 @@ parasitics extracted from the final layout.
      - r14-release.rst
    * - trial6
      - fd63b10 with the SRAM clock trim of 8306054 (trial6 without its diode fix, trial6b with it)
-     - closure stage round 1 on a copy of rel5's routed database: the NCO table's clk1 tapped one tree
-       level up, its registers from -0.633 to -0.164 ns at ss (extracted), SRAM clock skew check passing;
-       not signed off
+     - closure stage and final database (``make final``) on a copy of rel5's routed database: the NCO
+       table's clk1 tapped one tree level up, its registers from -0.633 to -0.164 ns at ss (extracted),
+       SRAM clock skew check passing; not signed off
      - +0.353 (closure's reading)
      - not read
      - +0.062 (closure's reading)

@@ -112,5 +112,11 @@ the slew limit for round 2, as the release's round 1 did (+0.353, +0.062, two pi
 with port 0 as on the release database (worst -0.291 ns at ss, average buffer 0). Extracted, the tapped
 chain reads 0.10 ns earlier than the trim's estimate.
 
-Not run with the changed stage: round 2 to its end, the final database, sign-off, the own checks on the
-final database and the kit-update ECO. Those are the next run.
+Round 2 then left setup +0.353 ns at ss, hold +0.062 ns at ff and no pin over its slew or capacitance
+limit in the closure's reading, as the release's round 2 did, and the stage wrote the final database,
+netlist and GDS (``make final`` exit 0, 82 minutes beside rel5's sign-off). The final database, extracted
+the same way, passed the check with the same figures as round 1 (port 1 -0.164 to +0.008 ns at ss,
+-0.048 to +0.021 ns at ff; port 0 worst -0.291 ns at ss).
+
+Not run with the changed stage: sign-off, the other own checks on the final database, and the
+kit-update ECO, which sources the same trim. Those are the next run.

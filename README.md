@@ -24,10 +24,10 @@ final database, and was stopped during sign-off at the end of its session.
 **The head of main is not signed off.** After release 1.1 the SRAM clock skew check was extended to port
 1, and it fails on the release databases: the NCO table's port 1 registers stand up to 0.633 ns from
 `clk1` at ss, against the plan's 0.3 ns (`runs/r15-sram-port1.rst`). The closure stage's SRAM clock trim
-now covers port 1 as well. On a copy of rel5's routed database its first round (trial6b) brought that
-port to -0.164 to +0.008 ns at ss, extracted, with every SRAM port inside the window and setup and hold as
-before, but the changed stage has not been run through the final database, sign-off or the kit-update
-ECO. Release 1.1 remains the signed-off hand-off.
+now covers port 1 as well. On a copy of rel5's routed database the changed closure stage (trial6b)
+brought that port to -0.164 to +0.008 ns at ss on its final database, extracted, with every SRAM port
+inside the window and setup and hold as before, but that database has not been through sign-off, and the
+kit-update ECO has not been run on it. Release 1.1 remains the signed-off hand-off.
 
 The frozen design's final database, rebuilt byte for byte in rel3, is r12e's: r12's routed database
 through the closure stage (`runs/r12e-closed.rst`). It has setup +0.352 ns at ss and hold +0.062 ns at ff,
@@ -99,8 +99,8 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 - The closure stage's SRAM clock trim changed after release 1.1: it trims port 1 where read, estimates
   again every net that a trial edit touches (a trial delay cell had dropped a 493 um wire's parasitics,
   so that the trim read 0.21 ns too early), and passes over antenna diodes when it looks for a clock pin's
-  buffer chain. It has run only in trial6b, a closure stage on a copy of rel5's routed database, through
-  its first round: there the SRAM clock skew check passed on both ports (port 1 worst -0.164 ns at ss,
+  buffer chain. It has run only in trial6b, `make final` on a copy of rel5's routed database: on its
+  final database the SRAM clock skew check passed on both ports (port 1 worst -0.164 ns at ss,
   extracted). A full `make signoff` with it is the next run.
 - The plan's review rows DR15 to DR23 name further weaknesses of the floorplan and clock tree changes
   (`doc/design_review.rst`).

@@ -114,7 +114,7 @@ chain reads 0.10 ns earlier than the trim's estimate.
 
 Round 2 then left setup +0.353 ns at ss, hold +0.062 ns at ff and no pin over its slew or capacitance
 limit in the closure's reading, as the release's round 2 did, and the stage wrote the final database,
-netlist and GDS (``make final`` exit 0, 82 minutes beside rel5's sign-off). The final database, extracted
+netlist and GDS (``make final`` exit 0, 46 minutes beside rel5's sign-off). The final database, extracted
 the same way, passed the check with the same figures as round 1 (port 1 -0.164 to +0.008 ns at ss,
 -0.048 to +0.021 ns at ff; port 0 worst -0.291 ns at ss).
 

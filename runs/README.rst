@@ -308,13 +308,13 @@ parasitics extracted from the final layout.
      - r14-release.rst
    * - rel5
      - clean clone at c8f864d, replaced machine
-     - ``make signoff SIGNOFF_FLAGS=--release`` to the final database, byte-identical to rel3's; stopped
-       during sign-off at the end of its session
-     - not signed off (database as rel3's)
-     - not signed off
-     - not signed off
+     - ``make signoff SIGNOFF_FLAGS=--release``: final database byte-identical to rel3's, SIGNOFF PASS of
+       if_detector (30 groups); stopped during its own checks and the ECO part, which gave no verdict
+     - +0.352 (as rel3)
+     - 0
+     - +0.062 (as rel3)
      - not read
-     - not run
+     - 0
      - 695,103
      - 73,817
      - r14-release.rst

@@ -132,5 +132,11 @@ everything after it came out byte-identical to rel3's::
    8c3bfe65c570331769fb2e26dd819a50  build/if_detector/final.odb   (r12e, rel3, rel4: the same)
    83f2ffdc5bcbb983dc9e4c1a4d7720b7  build/if_detector/final.v     (r12e, rel3, rel4: the same)
 
-Its sign-off had started when the session that ran it had to end; it was stopped there, with no verdict.
-Its final database served the port 1 measurement in ``runs/r15-sram-port1.rst``.
+Its frozen part then gave, under the release bars and with the record check among the passes::
+
+   SIGNOFF PASS if_detector: 30 passed; not applicable: lock, frozen, levels, faults
+
+with DRC the longest group at 2,523 s. Of its own checks, the floorplan check had passed when the run
+was stopped at the end of the session that ran it, during the other own checks and the ECO part's third
+round; ``make signoff`` did not end, and the ECO part gave no verdict. Its final database served the port 1
+measurement in ``runs/r15-sram-port1.rst``.

@@ -19,7 +19,8 @@ Two later runs from an empty clone repeated it without moving the clone (`runs/r
 commit c3086c5, reached SIGNOFF PASS of both configurations with every database as rel3's, and was then
 cut off by a shutdown of its machine before `make signoff` ended. rel5, at commit c8f864d on a replaced
 machine, rebuilt the routed and final databases and the netlist byte for byte, 4 hours 54 minutes to the
-final database, and was stopped during sign-off at the end of its session.
+final database, gave SIGNOFF PASS of `if_detector` (30 groups) under the release bars, and was stopped
+before the frozen design's own checks and the ECO part had ended.
 
 **The head of main is not signed off.** After release 1.1 the SRAM clock skew check was extended to port
 1, and it fails on the release databases: the NCO table's port 1 registers stand up to 0.633 ns from

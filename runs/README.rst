@@ -310,9 +310,9 @@ parasitics extracted from the final layout.
      - clean clone at c8f864d, replaced machine
      - ``make signoff SIGNOFF_FLAGS=--release``: final database byte-identical to rel3's, SIGNOFF PASS of
        if_detector (30 groups); stopped during its own checks and the ECO part, which gave no verdict
-     - +0.352 (as rel3)
+     - +0.352
      - 0
-     - +0.062 (as rel3)
+     - +0.062
      - not read
      - 0
      - 695,103

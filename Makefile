@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check assertions early ci signoff frozen_signoff frozen_checks eco_signoff step clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check early ci signoff frozen_signoff frozen_checks eco_signoff step clean FORCE
 all: final views
 
 # Run-time copies of the SRAM views
@@ -235,10 +235,6 @@ PLACED ?= $(BUILD_DIR)/placed.odb
 check:
 	openroad -no_splash -python scripts/check_floorplan.py --odb $(PLACED) --synth-odb $(RESULTS)/1_synth.odb --stitched
 
-# Bench runs with the RTL's assertions, which signoff's bench build leaves out
-assertions:
-	$(PYTHON) scripts/assertion_bench.py --build $(BUILD_DIR)/assertions --jobs $(NUM_CORES)
-
 # Constraints and taps by sign-off, before routing
 early:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED) --out $(BUILD)/signoff_early
@@ -248,7 +244,7 @@ early:
 # part runs; the target fails if any of them failed.
 CHECKS_DIR = $(BUILD_DIR)/checks
 FINAL_ODB = $(BUILD_DIR)/final.odb
-OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin views assertions
+OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin views
 
 # The ECO is built and signed off beside the frozen design's sign-off, since it reads only the frozen
 # final database; each part runs even after the other failed.
@@ -337,8 +333,6 @@ own_sram_clock_skew:
 own_margin:
 	$(PYTHON) scripts/cap_margin.py --odb $(FINAL_ODB) --kit $(KIT_DIR) --build $(CHECKS_DIR)/margin --threads $(NUM_CORES)
 
-own_assertions: assertions
-
 own_views:
 	$(MAKE) --no-print-directory views_check VIEW_DONE=
 
@@ -399,7 +393,6 @@ own_eco_equivalence:
 CI_BUILD = build/ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/signoff_function
-	$(MAKE) assertions BUILD=$(CI_BUILD)
 	$(MAKE) global_place BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 	$(MAKE) early check BUILD=$(CI_BUILD) PLACED=$(abspath $(CI_BUILD))/global_placed.odb
 

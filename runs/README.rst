@@ -331,5 +331,17 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r15-sram-port1.rst
+   * - r16
+     - 5e75132 (a clone, one assertion changed)
+     - signoff's bench check alone (``--only bench``): with either RTL assertion changed it failed on the
+       assertion, so signoff's bench evaluates the assertions and ``make assertions`` was removed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r16-bench-assertions.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -54,7 +54,7 @@ source is named. rel3 rebuilt r12e's final database byte for byte and its sign-o
 | Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, r12e |
 | Hold 50 ps uncertainty, at ff | met, +0.062 ns in func and shift | signoff slack, r12e |
 | One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, r12e |
-| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | `make assertions`, r12e |
+| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | signoff bench, which evaluates the assertions (r16), r12e |
 | About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, r12e |
 | Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | signoff, r12e |
 | Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 49.7% utilization after routing | signoff goals, r12e |
@@ -88,8 +88,6 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 - In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3);
   `signoff lock` in the project's folder passes.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.080 ns at ss on r12e, against +0.353 ns with the kit's rules (0.27 ns lost). The target asks for that figure to be recorded, not for a bound on it.
-- Signoff's bench check builds the bench without the RTL's assertions; `make assertions` stands in
-  (pending row with a 'tool:' reason).
 - The NCO table's port 1 misses the plan's 0.3 ns window between an SRAM clock and its registers. The
   SRAM clock skew check follows port 1 after release 1.1 (until then it followed port 0 only, and the
   release checks above passed on port 0): on the release's final database its 32 capture and 10 launch
@@ -115,7 +113,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs signoff's lock, design, bench, coverage and mutant checks and the bench with assertions,
+It runs signoff's lock, design, bench (which evaluates the RTL's assertions), coverage and mutant checks,
 synthesizes, floorplans and places the
 block globally in `build/ci`, then runs `signoff run --early` on that database and
 `scripts/check_floorplan.py`. It took 18 minutes through `.ci/run` in a clean clone with an empty HOME (commit c8f864d, 4 threads).
@@ -146,8 +144,8 @@ a standard-cell pin over the slew limit. On r12e its setup figure came within 1 
 the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`, or with
 `--release` for `SIGNOFF_FLAGS=--release`, which compares the figures with the committed record instead) and
 the project's own checks: floorplan and scan chains, scan shift simulation, four-state simulation,
-hold-buffer area, SRAM clock skew, the capacitance margin of the kit update, the views against the block's
-timing and the bench with assertions. The ECO part builds the kit-update ECO and its views, runs `signoff
+hold-buffer area, SRAM clock skew, the capacitance margin of the kit update and the views against the
+block's timing. The ECO part builds the kit-update ECO and its views, runs `signoff
 run signoff/if_detector_eco.toml` and the ECO's own checks (`doc/kit_update.rst`). Every check runs even
 when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the routed
 database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing 48), and
@@ -182,8 +180,8 @@ sign-off beside them was killed for memory in r14).
 ## Tools
 
 - `signoff` 1.6d, the project's sign-off command. Only its SIGNOFF PASS counts as signed off. Its bench
-  check builds without Verilator's `--assert`, so the RTL's assertions are run by `make assertions`
-  (`scripts/assertion_bench.py`) instead.
+  check evaluates the RTL's assertions: its Verilator build has no `--assert`, but Verilator 5.046
+  evaluates them without it, and a changed assertion failed the check (`runs/r16-bench-assertions.rst`).
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD 26Q2 and Yosys 0.69 with `read_slang`.
 - Verilator 5.046 (bench), Icarus Verilog 13 (scan shift and four-state simulations of the netlist), KLayout 0.30 with its Python module
   in `$PYTHON_EXE` (layout picture), Python 3.

@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check early ci signoff frozen_signoff frozen_checks eco_signoff step clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route final check early ci signoff frozen_signoff frozen_checks eco_signoff eco_checks step clean FORCE
 all: final views
 
 # Run-time copies of the SRAM views
@@ -246,11 +246,14 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 FINAL_ODB = $(BUILD_DIR)/final.odb
 OWN_CHECKS = floorplan scan_shift four_state hold_buffers sram_clock_skew margin views
 
-# The ECO is built and signed off beside the frozen design's sign-off, since it reads only the frozen
-# final database; each part runs even after the other failed.
+# The ECO is built beside the frozen design's sign-off, since it reads only the frozen final database;
+# each part runs even after the other failed. The two parts' sign-off commands and own checks take turns
+# under one lock: side by side they held more than this 47 GB machine has, and the kernel killed the ECO's
+# sign-off for memory (rel7, with every stage already built).
+SIGNOFF_TURN = flock $(BUILD_DIR)/signoff.lock
 signoff: final
 	@mkdir -p $(CHECKS_DIR)
-	@{ $(MAKE) --no-print-directory frozen_checks > $(CHECKS_DIR)/frozen_signoff.log 2>&1; echo $$? > $(CHECKS_DIR)/frozen.rc; } & \
+	@{ $(SIGNOFF_TURN) $(MAKE) --no-print-directory frozen_checks > $(CHECKS_DIR)/frozen_signoff.log 2>&1; echo $$? > $(CHECKS_DIR)/frozen.rc; } & \
 	  { $(MAKE) --no-print-directory eco_signoff NUM_CORES=$(ECO_CORES) > $(CHECKS_DIR)/eco_signoff.log 2>&1; echo $$? > $(CHECKS_DIR)/eco.rc; } & \
 	  wait
 	@cat $(CHECKS_DIR)/frozen_signoff.log $(CHECKS_DIR)/eco_signoff.log | grep -E '^(pass|FAIL|SIGNOFF)'
@@ -297,6 +300,10 @@ OWN_ECO_CHECKS = withdrawn changes srams utilization hold_buffers scan_shift fou
 eco_signoff:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory -j 3 eco_views ECO_VIEW_DONE=; }; echo $$? > $(ECO_CHECKS_DIR)/build.rc
+	@$(SIGNOFF_TURN) $(MAKE) --no-print-directory eco_checks
+
+# The ECO's signoff command and own checks, on a built ECO
+eco_checks:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -j $(NUM_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) \
 	  --out $(ECO_DIR)/signoff; echo $$? > $(ECO_CHECKS_DIR)/signoff.rc
 	@failed=0; \

@@ -160,7 +160,9 @@ rel5 the same 8-thread flow took 4 hours 54 minutes to the final database (place
 11, global routing 100, detailed routing 58, closure 44), so a whole `make signoff` there needs about 8
 hours, more than one working session. At one reading in rel3 the frozen
 sign-off and the ECO held 27 GB of memory between them, so leave no other large run beside them (a third
-sign-off beside them was killed for memory in r14).
+sign-off beside them was killed for memory in r14). With every stage already built, the two sign-off
+commands ran side by side, and the kernel killed the ECO's for memory (rel7); since then the two parts'
+sign-off commands and own checks take turns under a lock, while the ECO builds beside the frozen part.
 
 ## Layout of the repository
 

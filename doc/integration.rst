@@ -13,14 +13,16 @@ To write the views of a database that the flow did not make in its build folder,
 for the ECO) to a folder that holds it, and set ``VIEW_DONE`` (``ECO_VIEW_DONE``) empty. Otherwise make
 checks the flow's stamps first, and may run the flow or the ECO again.
 
-The views in ``views/`` come from run r12e, exported by ``make views_export`` before that run's sign-off,
-which compared them with the ones it had just built (rebuilt). Figures on this page that name no other run
-are from run r10 and will change with the next database. r12e met every group of the sign-off command
-(``runs/r12e-closed.rst``); the ports, pins and abstract are those of r12, whose abstract it left as it
-was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO eco7 of run r14, on a final database
-byte-identical to r12e's. Run rel3 rebuilt both databases byte for byte from a clean clone, and its
-sign-offs with the release bars passed, with the committed views of both equal to the ones just built
-(``doc/kit_update.rst``); ``make eco_views`` writes the ECO's (Kit-update views, below).
+The views in ``views/`` come from run rel6 (release 1.2), on the final database of the closure stage that
+trims port 1 of the NCO table as well, copied as ``make views_export`` copies them; run rel8's sign-off
+compared them with the ones it had just built (rebuilt) and met every group of the sign-off command
+(``runs/r17-release.rst``). Against release 1.1's (run r12e), about 1,700 values of each Liberty view moved,
+all by under 1% but ``res_ready``'s setup constraint (-0.443 against -0.399 ns at ss) and three small
+values of ``res_data[46]`` (under 1 ps); the LEF abstract is unchanged. Figures on this page that name no other run are from run r10 and will change
+with the next database; the ports, pins and abstract are those of r12, whose abstract later runs left as it
+was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO eco8 of run rel6, on that final
+database, and rel8's ECO sign-off passed with them (``doc/kit_update.rst``); ``make eco_views`` writes the
+ECO's (Kit-update views, below).
 
 Pins and edges
 --------------
@@ -236,7 +238,12 @@ off.
      - tt
      - ff
      - Result
-   * - r12e, in ``views/``
+   * - rel6, in ``views/`` (checked in rel8)
+     - -6.6
+     - -5.2
+     - -4.3
+     - Pass
+   * - r12e
      - -6.6
      - -5.2
      - -4.3
@@ -251,7 +258,12 @@ off.
      - -4.8
      - -4.2
      - Pass
-   * - r14 ECO (eco7), in ``views/kit_update/``
+   * - rel6 ECO (eco8), in ``views/kit_update/`` (checked in rel8)
+     - -7.4
+     - -4.6
+     - -4.0
+     - Pass
+   * - r14 ECO (eco7)
      - -7.4
      - -4.6
      - -4.0
@@ -348,7 +360,7 @@ What the views were checked against
      - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
        tree value against the block's own timing without derates, from the routed database with that
        corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
-     - Pass on r12e (``views/``), r12, r11, the r14 ECO (``views/kit_update/``), the r12e ECO and the r11
+     - Pass on rel6 (``views/``), r12e, r12, r11, the rel6 ECO (``views/kit_update/``), the r14 and r12e ECOs and the r11
        ECO. The r10 views failed, by the output load counted
        twice
    * - Liberty, each corner

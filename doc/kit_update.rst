@@ -21,10 +21,11 @@ frozen design's sign-off.
 Timing before and after
 -----------------------
 
-The figures come from run r14 (commit a13fe2b, 8 threads), whose final database is byte-identical to
-r12e's, and its ECO eco7. "Frozen" is r12e's sign-off with the installed kit. "Updated kit, no repair" is
-the ECO's own timing of the frozen wiring with the withdrawn cells swapped, extracted with the updated
-rules, in mode ``func`` only. "After the ECO" is eco7's sign-off.
+The figures come from release 1.2's runs (``runs/r17-release.rst``): the frozen final database of rel6
+(commit 5e75132, 8 threads) and the ECO built on it in rel6, eco8, both signed off in rel8 (commit 2ee9e3f).
+"Frozen" is rel8's sign-off of the frozen design with the installed kit. "Updated kit, no repair" is the
+ECO's own timing of the frozen wiring with the withdrawn cells swapped, extracted with the updated rules, in
+mode ``func`` only. "After the ECO" is rel8's sign-off of eco8.
 
 .. list-table::
    :header-rows: 1
@@ -35,40 +36,43 @@ rules, in mode ``func`` only. "After the ECO" is eco7's sign-off.
      - After the ECO
    * - func, setup at ss / tt / ff
      - +0.352 / +2.626 / +3.119
-     - +0.073 / not timed / +3.141
-     - +0.267 / +2.666 / +3.150
+     - +0.070 / not timed / +3.141
+     - +0.252 / +2.679 / +3.157
    * - func, hold at ss / tt / ff
-     - +0.375 / +0.154 / +0.062
-     - +0.351 / not timed / +0.067
-     - +0.345 / +0.151 / +0.064
+     - +0.374 / +0.153 / +0.062
+     - +0.350 / not timed / +0.067
+     - +0.338 / +0.147 / +0.062
    * - shift, setup at ss / tt / ff
      - +17.270 / +18.195 / +18.536
      - not timed
-     - +17.252 / +18.184 / +18.527
+     - +17.251 / +18.184 / +18.527
    * - shift, hold at ss / tt / ff
-     - +0.375 / +0.154 / +0.062
+     - +0.374 / +0.153 / +0.062
      - not timed
-     - +0.345 / +0.151 / +0.064
+     - +0.338 / +0.147 / +0.062
    * - Worst slew at ss (limit 0.75 ns)
      - 0.645 ns, an SRAM address pin
-     - 13 pins over
+     - not counted (eco7: 13 pins over)
      - 0.375 ns, the same pin
    * - Worst capacitance (limit 27.56 fF at an SRAM output)
      - 26.8 fF at ss
-     - 1 pin over
+     - not counted (eco7: 1 pin over)
      - 8.5 fF at tt
    * - Hold-buffer area, share of cell area
      - 0.80%
      - not measured
      - 0.87%
 
+eco8's own log gives its slack before repair but no count of slew and capacitance misses there; the
+counts in brackets are eco7's, on release 1.1's frozen database (run r14).
+
 The update costs 0.28 ns of setup at ss before repair, as the setup margin kept for the update
-foresaw (+0.080 ns with met1 to met3 raised by 12%, ``runs/r12e-closed.rst``). Round 1 buffered the one SRAM output over its capacitance limit (FIR b2's history
-``dout0[28]``) at its pin, and moved the four ring clock pins of ``clkbuf_4_6__f_ring_clk`` over 0.22 ns
-onto a repeater. No clock net came over the slew limit, so none was split. Round 1 lost 0.285 ns of
-its repaired slack on the 21,206 rerouted nets and left 53 pins over the slew limit by its own count.
-Round 2 (142 nets) took setup back to +0.257 ns with 4 pins over, and round 3 (16 nets) to +0.268 ns with
-none.
+foresaw (+0.077 ns with met1 to met3 raised by 12%, rel8). Round 1 buffered the one SRAM output over its
+capacitance limit (FIR b2's history ``dout0[28]``) at its pin, and moved the four ring clock pins of
+``clkbuf_4_6__f_ring_clk`` over 0.22 ns onto a repeater. No clock net came over the slew limit, so none was
+split. Round 1 lost 0.255 ns of its repaired slack (+0.346 to +0.091 ns) on the 21,205 rerouted nets and
+left 50 pins over the slew limit by its own count. Round 2 (164 nets) took setup back to +0.249 ns with 4
+pins over, and round 3 (13 nets) to +0.254 ns with none; sign-off read +0.252 ns.
 
 Changed instances
 -----------------
@@ -76,7 +80,7 @@ Changed instances
 .. list-table::
    :header-rows: 1
 
-   * - Change in eco7
+   * - Change in eco8
      - Instances
    * - Replaced, drive-1 AOI and OAI by drive 2 (17 cell types; one ``a31oi_1`` by ``a31oi_4``)
      - 3,970
@@ -87,29 +91,34 @@ Changed instances
    * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns)
      - 753
    * - Resized by repair and the slew and clock steps
-     - 86
-   * - Added: 8 buffers (``buf_4`` to ``bufbuf_16``) by repair, the halfway step and the SRAM output step, one ``clkbuf_8`` repeater, 17 diodes
-     - 26
+     - 92
+   * - Added: 8 buffers (``buf_4`` to ``bufbuf_16``) by repair, the halfway step and the SRAM output step, one ``clkbuf_8`` repeater, 25 diodes
+     - 34
    * - Moved or removed
      - 0
    * - Changed or added beyond the replacements, over 89,775 placed standard cells
-     - 112, 0.12% (limit 8%)
+     - 126, 0.14% (limit 8%)
    * - Nets rerouted in rounds 1, 2 and 3, against 87,842 signal nets
-     - 21,206 (24%), 142 and 16
+     - 21,205 (24%), 164 and 13
 
 Sign-off and checks
 -------------------
 
-In run rel3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone rebuilt eco7 byte for byte and
-signed it off with signoff's release bars::
+In run rel8, ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ee9e3f signed eco8 off with signoff's
+release bars::
 
    SIGNOFF PASS if_detector_eco: 31 passed; not applicable: lock, levels, faults
 
-DRC, LVS, antennas, the RTL comparison, the frozen ports, pins and outline, clock slew (120 ps at tt), taps
+DRC, LVS, antennas, the RTL comparison, the frozen ports, pins and outline, clock slew (121 ps at tt), taps
 (13.8 um), 185 mW, IR drop 0.44% and the committed views (rebuilt) passed. The ECO's own checks passed: no
 withdrawn instance, changes, SRAM placement, utilization (50.16% against 50.91%), hold buffers, scan shift
-through the frozen chains, four-state simulation, SRAM clock skew (worst -0.299 ns at ss), equivalence with
-the frozen final netlist and the views against the block (7.4 ps at ss). r14's own sign-off of eco7, before
-its views were committed, had left only rebuilt open (``runs/r14-release.rst``).
+through the frozen chains, four-state simulation, SRAM clock skew on every read port (worst -0.299 ns at
+ss; the NCO table's port 1 -0.201 to -0.019 ns), equivalence with the frozen final netlist and the views
+against the block. eco8 was built in rel6, whose sign-off of it failed rebuilt on eco7's committed views
+and was stopped there; eco8's views were then committed (dc80d30).
+
+Release 1.1's ECO, eco7 (runs r14 and rel3), was the same ECO on release 1.1's frozen database: setup
++0.267 ns at ss, hold +0.064 ns at ff, 112 instances (0.12%) changed beyond the replacements
+(``runs/r14-release.rst``).
 
 Earlier ECO runs on r08 to r12e, and what each one changed in the scripts, are in ``runs/eco-trial.rst``.

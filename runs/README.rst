@@ -343,5 +343,42 @@ parasitics extracted from the final layout.
      - not run
      - not run
      - r16-bench-assertions.rst
+   * - rel6
+     - 5e75132
+     - ``make signoff --release`` on rel5's routed database: closure stage with the port 1 trim, final
+       database, ECO eco8; frozen sign-off FAIL on rebuilt alone (committed views), all own checks passing;
+       stopped during the ECO's sign-off
+     - +0.352
+     - 0
+     - +0.062
+     - not read (rel5's)
+     - 0
+     - 695,103
+     - 73,817
+     - r17-release.rst
+   * - rel7
+     - dc80d30
+     - ``make signoff --release``, every stage built; the ECO's sign-off killed for memory beside the
+       frozen one; stopped
+     - not read
+     - not read
+     - not read
+     - not read (rel5's)
+     - not read
+     - 695,103
+     - 73,817
+     - r17-release.rst
+   * - rel8
+     - 2ee9e3f
+     - ``make signoff --release``, every stage built (rel5, rel6): SIGNOFF PASS of ``if_detector`` (30
+       groups) and ``if_detector_eco`` (31), every own check passing; release 1.2
+     - +0.352
+     - 0
+     - +0.062
+     - not read (rel5's)
+     - 0
+     - 695,103
+     - 73,817
+     - r17-release.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -118,5 +118,6 @@ netlist and GDS (``make final`` exit 0, 46 minutes beside rel5's sign-off). The 
 the same way, passed the check with the same figures as round 1 (port 1 -0.164 to +0.008 ns at ss,
 -0.048 to +0.021 ns at ff; port 0 worst -0.291 ns at ss).
 
-Not run with the changed stage: sign-off, the other own checks on the final database, and the
-kit-update ECO, which sources the same trim. Those are the next run.
+trial6b did not run sign-off, the other own checks or the kit-update ECO. rel6 to rel8 ran them with
+the changed stage, whose final database came out byte-identical to trial6b's, and rel8 signed both
+configurations off (``runs/r17-release.rst``).

@@ -23,7 +23,8 @@ Release 1.2 differs from release 1.1 in the closure stage's SRAM clock trim, whi
 the NCO table (the only SRAM whose port 1 is read), and in the SRAM clock skew check, which now follows
 that port. Release 1.1's final database had that port's registers up to 0.633 ns from `clk1` at ss,
 against the plan's 0.3 ns; release 1.2's has them within -0.163 to +0.009 ns (`runs/r15-sram-port1.rst`).
-Setup, hold and every other sign-off figure stayed as they were.
+The frozen design's sign-off figures stayed as they were; the ECO's setup at ss went from +0.267 to
++0.252 ns, and the setup margin with met1 to met3 capacitance raised from +0.080 to +0.077 ns.
 
 Release 1.1 (commit 6e866d8, tag `v1.1`, run rel3) and release 1.0 (commit b79578a, tag `v1.0`) were
 signed off with the SRAM clock skew check on port 0 only (`runs/r14-release.rst`).

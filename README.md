@@ -110,7 +110,7 @@ The test command, which CI runs through `.ci/run`:
 It runs signoff's lock, design, bench (which evaluates the RTL's assertions), coverage and mutant checks,
 synthesizes, floorplans and places the
 block globally in `build/ci`, then runs `signoff run --early` on that database and
-`scripts/check_floorplan.py`. It took 18 minutes through `.ci/run` in a clean clone with an empty HOME (commit c8f864d, 4 threads).
+`scripts/check_floorplan.py`. It took 16 minutes through `.ci/run` in a clean clone with an empty HOME (commit 023d8ca, 4 threads, beside an 8-thread flow run).
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about an
 hour at 8 threads), `make cts`, `make global_route`, `make route`, `make final` (the closure stage on the

@@ -380,5 +380,19 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r17-release.rst
+   * - rel9
+     - 91515cb, 8625ad9
+     - ``make signoff --release`` from an empty clone (cut off in global routing and resumed at 8625ad9,
+       which differs in one README line): placed, clock tree, routed and final databases equal to release
+       1.2's;
+       SIGNOFF PASS of ``if_detector`` (30 groups), all seven own checks passing
+     - +0.352
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 695,103
+     - 73,817
+     - r18-clean-clone.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

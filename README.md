@@ -16,8 +16,12 @@ rel8 did not start from an empty clone. Its build folder held every stage alread
 routing from rel5, an empty clone at c8f864d whose routed database is byte-identical to releases 1.0 and
 1.1; the closure stage, the final database and the ECO from rel6 at commit 5e75132. At 2ee9e3f make found
 the input hashes of every stage equal, so rel8 ran the views, the two sign-off commands and the own checks
-(`runs/r17-release.rst`). A single `make signoff` of release 1.2 from an empty clone has not been made; on
-the machine of these runs it takes about 8 hours.
+(`runs/r17-release.rst`). rel9 then ran one `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` from an
+empty clone at 8625ad9, whose stages' inputs equal release 1.2's (it was cut off in global routing once and
+started again; its first part ran at 91515cb, which differs in one README line). Its floorplan, placed,
+clock tree, routed and final databases and the ECO's equal release 1.2's byte for byte, and the frozen part gave SIGNOFF
+PASS of `if_detector` (30 groups) with all seven own checks passing. The ECO part of rel9 was still
+running when this was written (`runs/r18-clean-clone.rst`).
 
 Release 1.2 differs from release 1.1 in the closure stage's SRAM clock trim, which now covers port 1 of
 the NCO table (the only SRAM whose port 1 is read), and in the SRAM clock skew check, which now follows
@@ -82,6 +86,8 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 `signoff/pending` lists what the sign-off command still finds open; it is empty. The project's own
 weaknesses follow.
 
+- rel9, the `make signoff` of release 1.2's stages from an empty clone, has its frozen part signed off;
+  its ECO part was still running when this was written (`runs/r18-clean-clone.rst`).
 - Release 1.2's `make signoff` (rel8) did not start from an empty clone: it reused stages built by rel5
   (an empty clone at c8f864d, up to detailed routing) and rel6 (5e75132, closure stage, final database and
   ECO), whose input hashes make found equal at 2ee9e3f. Release 1.1's run (rel3) was not strictly one

@@ -115,7 +115,10 @@ withdrawn instance, changes, SRAM placement, utilization (50.16% against 50.91%)
 through the frozen chains, four-state simulation, SRAM clock skew on every read port (worst -0.299 ns at
 ss; the NCO table's port 1 -0.201 to -0.019 ns), equivalence with the frozen final netlist and the views
 against the block. eco8 was built in rel6, whose sign-off of it failed rebuilt on eco7's committed views
-and was stopped there; eco8's views were then committed (dc80d30).
+and was stopped there; eco8's views were then committed (dc80d30). rel9, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty clone at 8625ad9, rebuilt eco8 byte for byte on a frozen database
+that it had rebuilt the same way, and signed it off again with the same figures and all ten own checks
+passing (``runs/r18-clean-clone.rst``).
 
 Release 1.1's ECO, eco7 (runs r14 and rel3), was the same ECO on release 1.1's frozen database: setup
 +0.267 ns at ss, hold +0.064 ns at ff, 112 instances (0.12%) changed beyond the replacements

@@ -383,9 +383,9 @@ parasitics extracted from the final layout.
    * - rel9
      - 91515cb, 8625ad9
      - ``make signoff --release`` from an empty clone (cut off in global routing and resumed at 8625ad9,
-       which differs in one README line): placed, clock tree, routed and final databases equal to release
-       1.2's;
-       SIGNOFF PASS of ``if_detector`` (30 groups), all seven own checks passing
+       which differs in one README line): placed, clock tree, routed, final and ECO databases equal to
+       release 1.2's; SIGNOFF PASS of ``if_detector`` (30 groups) and ``if_detector_eco`` (31), every own
+       check passing, exit 0
      - +0.352
      - 0
      - +0.062

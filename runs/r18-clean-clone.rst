@@ -9,8 +9,8 @@ The run
 -------
 
 The clone was made empty at commit 91515cb on 2026-12-26 and ``make signoff`` started at 14:23 UTC. It
-was cut off at 16:31 during global routing, when the machine's working session ended, and was started
-again with the same command at 16:31 after the clone was moved to commit 8625ad9. The two commits differ
+was cut off during global routing, when the machine's working session ended (its log was last written at
+16:12), and was started again with the same command at 16:31 after the clone was moved to commit 8625ad9. The two commits differ
 in one line of the README, which no stage reads: make found the hashes of synthesis, floorplan, placement
 and clock tree equal and went on with global routing, which it ran again from its start. Everything after
 the clock tree thus ran at 8625ad9, and no stage's inputs changed between the two commits.
@@ -38,7 +38,7 @@ the clock tree thus ran at 8625ad9, and no stage's inputs changed between the tw
      - 15:39
      - 15:48
      - 9
-   * - Global routing (cut off at 16:31, run again)
+   * - Global routing (15:48 to the cut, then run again)
      - 16:31
      - 18:23
      - 112
@@ -62,10 +62,10 @@ the clock tree thus ran at 8625ad9, and no stage's inputs changed between the tw
      - 20:15
      - 21:50
      - 95
-   * - ECO part: views, sign-off command, own checks
+   * - ECO part: views 3, sign-off command 46, the ten own checks 14
      - 21:50
-     - see below
-     -
+     - 22:53
+     - 63
 
 Global routing ended with no overflow; detailed routing with no violation.
 
@@ -106,5 +106,32 @@ as they must be on the same database.
 ECO part
 --------
 
-The ECO build's rounds left setup +0.091, +0.249 and (round 3) the final figure by the ECO's own timing at
-ss; its final database equals eco8's. The ECO's sign-off started at 21:53.
+The ECO build's three rounds left setup at ss by the ECO's own timing at +0.091 ns (50 pins over the slew
+limit), +0.249 ns (4) and +0.254 ns (none), hold at ff +0.063 ns throughout, as in rel6; its final database
+equals eco8's. The ECO's sign-off command ran from 21:53 to 22:39 (the DRC deck from 22:09)::
+
+   SIGNOFF PASS if_detector_eco: 31 passed; not applicable: lock, levels, faults
+
+rebuilt passed on the committed ECO views, frozen passed (4 of 4) and record passed (16 of 16). Figures:
+setup +0.252 ns at ss and hold +0.062 ns at ff, 185.3 mW, cell area 982,690 um2, 75,491 cells after the
+ECO's synthesis, clock slew 121 ps at tt. All ten own ECO checks passed: withdrawn (no withdrawn instance
+left), changes (126 of 89,775 instances changed or added beyond the replacements, 0.14%), SRAMs,
+utilization (50.16% against 50.91%), hold buffers (0.87%), scan shift, four-state, SRAM clock skew (worst
+-0.299 ns at ss, port 0 of averaging buffer 0), equivalence and views (7.4, 4.6 and 4.0 ps). These are
+rel8's figures for eco8.
+
+``make signoff`` ended with exit 0 at 22:53::
+
+   make signoff rc 0 end 2026-12-26T22:53:32Z commit 8625ad9
+
+Result
+------
+
+One ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` from an empty clone, restarted once in global
+routing, gave SIGNOFF PASS of ``if_detector`` and of ``if_detector_eco``, each in modes func and shift,
+with every own check of both passing, and rebuilt release 1.2's databases byte for byte. The restart is a
+weakness of the evidence only in that make, not one uninterrupted process, ran the stages: the stages
+before global routing were kept from the first part, whose inputs equal the second's by hash. Wall time
+from the first start to the end was 8 hours 30 minutes: 1 hour 25 minutes to the clock tree, global
+routing from 15:48 until the cut (after 16:12), lost, and 6 hours 22 minutes after the restart.
+

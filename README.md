@@ -16,12 +16,15 @@ rel8 did not start from an empty clone. Its build folder held every stage alread
 routing from rel5, an empty clone at c8f864d whose routed database is byte-identical to releases 1.0 and
 1.1; the closure stage, the final database and the ECO from rel6 at commit 5e75132. At 2ee9e3f make found
 the input hashes of every stage equal, so rel8 ran the views, the two sign-off commands and the own checks
-(`runs/r17-release.rst`). rel9 then ran one `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` from an
-empty clone at 8625ad9, whose stages' inputs equal release 1.2's (it was cut off in global routing once and
-started again; its first part ran at 91515cb, which differs in one README line). Its floorplan, placed,
-clock tree, routed and final databases and the ECO's equal release 1.2's byte for byte, and the frozen part gave SIGNOFF
-PASS of `if_detector` (30 groups) with all seven own checks passing. The ECO part of rel9 was still
-running when this was written (`runs/r18-clean-clone.rst`).
+(`runs/r17-release.rst`).
+
+rel9 then built release 1.2 from an empty clone with one `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8`, at 8625ad9, which differs from 2ee9e3f in documents only. The run was cut off once in global
+routing and started again with the same command; its first part, up to the clock tree, ran at 91515cb,
+which differs from 8625ad9 in one README line. It gave **SIGNOFF PASS** of `if_detector` (30 groups) and
+of `if_detector_eco` (31 groups), every own check of both passed, and make ended with exit 0. Its
+floorplan, placed, clock tree, routed and final databases and the ECO's final database equal release
+1.2's byte for byte (`runs/r18-clean-clone.rst`).
 
 Release 1.2 differs from release 1.1 in the closure stage's SRAM clock trim, which now covers port 1 of
 the NCO table (the only SRAM whose port 1 is read), and in the SRAM clock skew check, which now follows
@@ -48,7 +51,8 @@ SRAM clock skew at -0.299 ns among them (`doc/kit_update.rst`).
 ## Targets and results
 
 Figures are from rel8's sign-off and own checks (commit 2ee9e3f) on rel6's final database unless another
-source is named. Release 1.1's (run r12e, rebuilt in rel3) were the same where the table gives no other.
+source is named. rel9 (8625ad9, from an empty clone) rebuilt that database and gave the same figures.
+Release 1.1's (run r12e, rebuilt in rel3) were the same where the table gives no other.
 
 | Target (specification) | Result | Source |
 |---|---|---|
@@ -86,14 +90,11 @@ review or a failing test. The checks on the final netlists of r08 to r12 called 
 `signoff/pending` lists what the sign-off command still finds open; it is empty. The project's own
 weaknesses follow.
 
-- rel9, the `make signoff` of release 1.2's stages from an empty clone, has its frozen part signed off;
-  its ECO part was still running when this was written (`runs/r18-clean-clone.rst`).
-- Release 1.2's `make signoff` (rel8) did not start from an empty clone: it reused stages built by rel5
-  (an empty clone at c8f864d, up to detailed routing) and rel6 (5e75132, closure stage, final database and
-  ECO), whose input hashes make found equal at 2ee9e3f. Release 1.1's run (rel3) was not strictly one
-  commit either: its clone moved from a13fe2b to 6e866d8 during detailed routing. A single `make signoff`
-  of one commit from an empty clone has run to its end in no release run (rel4 reached SIGNOFF PASS of
-  both configurations and was cut off before make ended).
+- The empty-clone run of release 1.2 (rel9) was not one uninterrupted process: it was cut off in global
+  routing and resumed by the same command, make keeping the stages up to the clock tree, and its two parts
+  ran at two commits that differ in one README line. Release 1.2's tagged run (rel8) reused stages built
+  by rel5 and rel6, whose input hashes make found equal at 2ee9e3f. Release 1.1's run (rel3) moved its
+  clone from a13fe2b to 6e866d8 during detailed routing.
 - In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3
   to rel8); `signoff lock` in the project's folder passes.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.077 ns at
@@ -167,7 +168,10 @@ sign-off commands and own checks take turns under a lock, while the ECO builds b
 rel6 the closure stage and final database took 41 minutes and the ECO 1 hour 21 minutes (rounds of 40, 17
 and 12 minutes); in rel8, with every stage built, the frozen part took 1 hour 2 minutes (the sign-off
 command 38, its own checks 21) and the ECO part then 1 hour 3 minutes (the sign-off command 48, its own
-checks 14), 2 hours 4 minutes in all.
+checks 14), 2 hours 4 minutes in all. rel9, from an empty clone on that machine, took 1 hour 25 minutes to
+the clock tree, then after a restart 1 hour 52 minutes of global routing, 63 minutes of detailed routing,
+49 of closure, report and GDS, 3 for the views, 70 for the frozen part, and 63 for the ECO part after the
+ECO's 95-minute build beside the frozen part (`runs/r18-clean-clone.rst`).
 
 ## Layout of the repository
 

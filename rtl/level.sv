@@ -30,9 +30,14 @@ module level (
   logic               error_valid;
   logic signed [32:0] error;
   logic signed [32:0] error_shifted;
+  logic        [15:0] start;
+  logic        [15:0] base;
+  logic        [15:0] base_low;
+  logic        [15:0] base_high;
   logic signed [16:0] low_margin;
   logic signed [16:0] high_margin;
-  logic               margins_stale;
+  logic               held_load;
+  logic        [15:0] held_value;
   logic        [16:0] raised;
   logic        [15:0] clamped;
   logic               trim_update;
@@ -53,25 +58,42 @@ module level (
            + ({high_square_q, 16'd0} + 32'(cross_q <<< 9) + {16'd0, low_square_q});
   end
 
+  // Take the trim word that the next update starts from
+  // A write in this cycle, or one held back from the last update, loads the trim at this edge, so the
+  // update starts from the written word.
+  always_comb begin
+    if (trim_load) begin
+      start = trim_value;
+    end else if (held_load) begin
+      start = held_value;
+    end else begin
+      start = trim;
+    end
+  end
+
   // Shift the error and take the clamp margins
   // The gain shift runs a stage early and the clamp compares the step with the margins, which leaves the
-  // integrator stage one adder deep.
+  // integrator stage one adder deep. The trim and clamps are registered with the margins, so that a
+  // register write between the two stages cannot mix two settings in one update.
   assign error = $signed({1'b0, target}) - $signed({1'b0, power});
 
   always_ff @(posedge clk) begin
     error_shifted <= error >>> gain;
-    low_margin <= $signed({1'b0, low}) - $signed({1'b0, trim});
-    high_margin <= $signed({1'b0, high}) - $signed({1'b0, trim});
+    base <= start;
+    base_low <= low;
+    base_high <= high;
+    low_margin <= $signed({1'b0, low}) - $signed({1'b0, start});
+    high_margin <= $signed({1'b0, high}) - $signed({1'b0, start});
   end
 
   // Integrate and clamp
-  assign raised = {1'b0, trim} + 17'(error_shifted);
+  assign raised = {1'b0, base} + 17'(error_shifted);
 
   always_comb begin
     if (error_shifted < 33'(low_margin)) begin
-      clamped = low;
+      clamped = base_low;
     end else if (error_shifted > 33'(high_margin)) begin
-      clamped = high;
+      clamped = base_high;
     end else begin
       clamped = raised[15:0];
     end
@@ -83,30 +105,42 @@ module level (
       square_valid <= 1'b0;
       power_valid <= 1'b0;
       error_valid <= 1'b0;
-      margins_stale <= 1'b0;
     end else begin
       square_valid <= in_valid && level_en;
       power_valid <= square_valid;
       error_valid <= power_valid;
-      margins_stale <= trim_load;
     end
   end
 
-  // Load the trim word, a register write taking precedence over the loop
-  // Skip a loop update whose margins were taken before a register write of the trim.
+  // Load the trim word from the loop or from a register write
+  // A write in the integrator stage of an update is held back one cycle, so that the update keeps its
+  // place on the port and the written word follows it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trim <= 16'd0;
       trim_update <= 1'b0;
+      held_load <= 1'b0;
     end else begin
-      trim_update <= trim_load || (error_valid && !margins_stale);
-      if (trim_load) begin
-        trim <= trim_value;
-      end else if (error_valid && !margins_stale) begin
+      trim_update <= error_valid || trim_load || held_load;
+      held_load <= error_valid && trim_load;
+      if (error_valid) begin
         trim <= clamped;
+      end else if (trim_load) begin
+        trim <= trim_value;
+      end else if (held_load) begin
+        trim <= held_value;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (trim_load) begin
+      held_value <= trim_value;
+    end
+  end
+
+  // Check that a held write is never overtaken by the next one
+  held_write_alone: assert property (@(posedge clk) disable iff (!rst_n) held_load |-> !trim_load);
 
   // Drive the east port register
   always_ff @(posedge clk or negedge rst_n) begin

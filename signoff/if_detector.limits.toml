@@ -3,11 +3,12 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned 38,000 cells, ceiling at twice that
+# about 38,000 cells planned before trial synthesis, and a ceiling of twice that
 cells = 76000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "met4"

@@ -25,8 +25,9 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_* ring_rst_n scan_
 set_output_delay {*}$ring_outside -max $quarter [get_ports {ring_out_* scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_* scan_out[7]}]
 
-# test_mode takes the resets straight from the pins to every flop. They stay deasserted while the chains
-# shift and are released asynchronously, as in func, so they keep the one-period bound and no hold check.
+# test_mode takes the resets straight from the pins to every resettable flop. In test mode both resets
+# change only while both clocks are stopped (integration notes, Scan), so no clock edge falls in their
+# removal window and the removal check is not made. Recovery keeps a one-period bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

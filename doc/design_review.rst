@@ -180,8 +180,7 @@ after run r10. Where their fix is not yet made, the row says so under Covered by
        a clock buffer on the gate's input, not with a delay cell, which the kit update withdraws. The step
        reports each gate's result and stops with an error when a register stays outside 0.3 ns or a gate
        that clocks write registers has no chain.
-     - ``scripts/sram_clock_skew.py`` on the clock tree and the final database, for every port 0 register
-       at both corners
+     - not yet covered
    * - DR20
      - The re-tap runs after the repeater pass. The pass shares one repeater among far sinks within 150 um
        of each other (the history and multiply-accumulate gates of one FIR on one net, for example), and
@@ -193,7 +192,7 @@ after run r10. Where their fix is not yet made, the row says so under Covered by
      - A gate that shares a repeater gets one of its own before its input is moved. The repeater pass runs
        again on the nets that the re-tap changed, and the step ends with a clock slew check against
        150 ps at tt on the placement estimate.
-     - The clock slew check of sign-off, after routing only
+     - not yet covered
    * - DR21
      - With each clock repeater at its sinks' centre, the whole long wire hangs on the driver's net and
        ends at the repeater's input, which the repeater rule leaves alone. The ring port registers north
@@ -204,7 +203,7 @@ after run r10. Where their fix is not yet made, the row says so under Covered by
      - A clock wire whose route round an SRAM is longer than 300 um gets a repeater about every 300 um
        along that route, the last at the sinks. The plan states that the 150 ps limit holds at every pin
        of the clock tree, buffer inputs included.
-     - The clock slew check of sign-off, after routing only
+     - not yet covered
    * - DR22
      - The SRAM clock skew check follows port 0 only (``clk0``, ``dout0`` and the port 0 inputs). The NCO
        table reads the cosine on port 1 every cycle. Under the changed rule its ``clk1`` has a buffer of

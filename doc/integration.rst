@@ -164,8 +164,9 @@ arrival was 4.27 ns at ss, 2.42 ns at tt and 1.62 ns at ff, and the mean ``ring_
 
 Every minimum delay is 0 ns. The clock periods are 12.5 ns for ``core_clk`` and 40 ns for ``ring_clk`` in
 ``func``, and 40 ns for both in ``shift``, with setup uncertainties of 0.375 and 1.0 ns. The resets have an
-input delay of 0 ns and must reach the reset synchronizers within one ``core_clk`` period, 12.5 ns in
-``func``, without a hold check. ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both at 1.
+input delay of 0 ns. In ``func`` they must reach the reset synchronizers within one ``core_clk`` period,
+12.5 ns, without a hold check. In ``shift`` they must reach every resettable flop within 40 ns, without a
+removal check, under the rule for the resets given under Scan. ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both at 1.
 
 Timing views
 ------------
@@ -314,7 +315,12 @@ Scan
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are clocked by ``core_clk`` and hold
 1,601 or 1,602 flops each in r10, and chain 7 is clocked by ``ring_clk`` and holds 174. In shift mode hold
 ``test_mode`` and ``scan_en`` at 1 and run both clocks at 25 MHz, so one load of the longest chain takes
-1,602 cycles. With ``test_mode`` at 1 the clock gates are open and the resets come straight from the pins.
+1,602 cycles. With ``test_mode`` at 1 the clock gates are open and the resets come straight from the pins
+to the asynchronous reset of every resettable flop.
+
+In test mode, assert and release ``core_rst_n`` and ``ring_rst_n`` only while both clocks are stopped, and
+keep both released while the chains shift and capture. The shift constraints make no removal check from the
+reset pins, because a release with the clocks running would let flops leave reset on different edges.
 
 SRAMs
 -----

@@ -155,7 +155,7 @@ A point with the weak mark leaves its point buffer unchanged, and the beat carri
 first sweep such a point stores and returns the empty marker, 0x80000000 in both components. Saturation never
 produces this value, since components saturate at plus or minus (2^31 - 1).
 
-The queue holds eight beats. The sequencer emits a point only when two entries are free. While it waits,
+The queue holds eight beats, the one at ``res_data`` included. The sequencer emits a point only when two entries are free. While it waits,
 filter outputs are not accumulated. When ``core_rst_n`` is asserted the queue is emptied and ``res_valid``
 falls.
 
@@ -174,10 +174,18 @@ for a new one.
 of one or more cycles. The sample that is at the ADC pins in the last cycle in which ``stim_sync`` is high at
 its pin is mixed with phase 0. The source must not pulse ``stim_sync`` during an acquisition.
 
-``stim_trim`` changes only together with a one-cycle pulse of ``stim_trim_valid``. With leveling enabled, it
-is updated once per filter output, seven core cycles after the active reference's FIR output, and
-``stim_trim_valid`` pulses even if the value is unchanged. A write to the ``TRIM`` register loads the word and
-pulses ``stim_trim_valid`` once. The word is 0 after a core reset.
+``stim_trim`` changes only together with a one-cycle pulse of ``stim_trim_valid``, except that a core reset
+clears it to 0 without one. With leveling enabled, it is updated once per filter output, seven core cycles
+after the active reference's FIR output, and ``stim_trim_valid`` pulses even if the value is unchanged. A
+write to the ``TRIM`` register loads the word and pulses ``stim_trim_valid`` once.
+
+Register writes may come while leveling runs. Each update starts from the word of the pulse before it, so an
+update whose pulse follows a ``TRIM`` write's pulse starts from the written word. A ``TRIM`` write whose
+pulse would come in the same cycle as an update's pulse is delayed by one cycle. The update's word then comes
+first, from the trim before the write, and the written word follows in the next cycle with its own pulse. An
+update takes ``LEVEL_TARGET``, ``LEVEL_GAIN`` and both halves of ``LEVEL_CLAMP`` as they stand in one cycle,
+three cycles before its pulse, so a write to any of them gives each update either the old setting or the
+new one.
 
 Register ring
 -------------
@@ -245,9 +253,9 @@ Response frame
 
 A forwarded frame leaves ``ring_out_*`` two ring cycles after it arrives on ``ring_in_*``, byte for byte.
 The response to a request for this node starts after the request frame has ended and its access has been
-performed. For a register read its first byte leaves 12 ring cycles after the last byte of the request
+performed. For a register read its first byte leaves 10 ring cycles after the last byte of the request
 arrives. A request for this node that arrives while an earlier access is still in progress is dropped
-without a response. A frame that arrives while a response is being sent is dropped whole. A response waits for the
+without a response. A frame whose first byte arrives from one ring cycle before the response's first byte to one before its last byte is dropped whole. A response waits for the
 end of a frame that is being forwarded.
 
 Ring resets
@@ -255,7 +263,8 @@ Ring resets
 
 While ``ring_rst_n`` is asserted, nothing is forwarded and ``ring_out_frame`` is low. After it is released,
 the ring interface decodes and forwards nothing until it has seen ``ring_in_frame`` low, so a frame that is
-in progress at the release, or starts in the first two ring cycles after it, is dropped whole. While the core
+in progress at the release, or starts in the first two ring cycles after it, is dropped whole. One that starts in the
+third may be dropped too, and later frames are handled. While the core
 is in reset, and for up to six ring cycles after ``core_rst_n`` rises, a request for this node is answered
 NOT_READY and nothing is performed.
 
@@ -311,7 +320,8 @@ Addresses are word addresses. Every register is 32 bits wide. Unused bits read a
      - ``STATUS``
      - RO
      - 0x00000000
-     - [0] running, [1] last point settled, [2] result queue full, [6:4] sequencer state,
+     - [0] running, the sequencer is not idle, [1] the last Settle ended within the threshold, not by
+       time-out, [2] result queue full, [6:4] sequencer state,
        [31:16] settle time-outs since reset, saturating
    * - 0x0003
      - ``NCO_FTW``
@@ -373,7 +383,8 @@ Addresses are word addresses. Every register is 32 bits wide. Unused bits read a
      - ``POSITION``
      - RO
      - 0x00000000
-     - [8:0] current point, [31:16] completed sweeps
+     - [8:0] current point, [31:16] completed sweeps, modulo 2^16. The register reads 0 in hold mode.
+       After the last sweep it holds point 0 and the sweep count.
    * - 0x1000 to 0x11FF
      - NCO table
      - RW

@@ -165,8 +165,8 @@ On each filter output, with ``aI``, ``aQ``, ``bI`` and ``bQ`` the 24-bit outputs
 and of a test receiver:
 
 #. ``den = aI^2 + aQ^2`` (48 bits, unsigned).
-#. The reference is weak when ``den[47:16] < FLOOR`` or ``den = 0``. Both ratios are then 0 and the weak
-   mark is set.
+#. The reference is weak when ``den[47:16] < FLOOR`` or ``den = 0``. Both ratios are then 0, the weak
+   mark is set and the saturated mark is clear.
 #. s is the number of leading zeros of den in 48 bits, ``dn = (den << s)[47:24]``, and
    ``recip = floor(2^48 / dn)``, at most 2^25. This is the one reciprocal, shared by both ratios.
 #. ``nI = bI aI + bQ aQ`` and ``nQ = bQ aI - bI aQ`` (49 bits, signed).
@@ -208,7 +208,8 @@ On each filter output, with leveling enabled:
 
 #. ``p = aI[23:8]^2 + aQ[23:8]^2`` (32 bits, unsigned).
 #. ``e = LEVEL_TARGET - p`` (33 bits, signed).
-#. ``trim = clamp(trim + (e >> g), low, high)`` with the clamps of ``LEVEL_CLAMP``.
+#. ``trim = clamp(trim + (e >> g), low, high)`` with the clamps of ``LEVEL_CLAMP``, where clamp(x, low, high)
+   is low for x < low, else high for x > high, else x.
 
 The path from the active reference's FIR output register to the ``stim_trim`` pins takes seven cycles, two
 fewer than the nine that the source's loop gain allows.
@@ -225,9 +226,10 @@ fewer than the nine that the source's loop gain allows.
    * - 3, 4
      - Squares and their sum
    * - 5
-     - Error against the target
+     - Error against the target, gain shift, and the clamp margins, registered with the trim word and the
+       clamps that the update uses
    * - 6
-     - Gain shift, integration and clamp
+     - Integration and clamp
    * - 7
      - Port register at the east pins
 
@@ -255,7 +257,9 @@ Point sequencer
      - ``stim_lock`` is high
    * - Flush
      - T/2 + 2 filter outputs have been discarded, enough for the FIR window (T/2 outputs) and the CIC
-       (three CIC outputs) to hold only samples taken after the lock
+       (three CIC outputs) to hold only samples taken after the lock. They are counted from the first
+       output whose FIR output register is loaded in or after the first cycle after the step in which
+       ``stim_lock`` is high at its pin
    * - Settle
      - K outputs in a row were within the threshold, or ``TIMEOUT`` outputs have passed since the flush
        ended (counted in ``STATUS``)
@@ -268,8 +272,9 @@ Point sequencer
 After Emit the sequencer moves to the next point, or at the last point to point 0 of the next sweep, and
 starts with Step. When the sweep count is reached it clears ``CTRL.run`` and returns to Idle. With
 ``CTRL.hold`` set when ``CTRL.run`` is written 1, the sequencer skips Step, Lock, Flush and Settle and
-acquires the current point again and again, going from Emit straight back to Acquire. Outputs that
-arrive outside Acquire are not accumulated. The filters never stall.
+acquires the current point again and again, going from Emit straight back to Acquire. The sequencer reads ``CTRL.hold`` only when it leaves Idle.
+Outputs that arrive outside Acquire are not accumulated. An output arrives when its ratio is ready, 49
+cycles after its FIR output register is loaded. The filters never stall.
 
 The flush closes a gap that K alone leaves. At R = 4096 and T = 256 the filter spans 128 outputs. If only
 the settle count guarded acquisition, the phase of the previous point would still dominate the window, its
@@ -280,7 +285,8 @@ Overrange
 
 Each receiver's overrange input starts a count of (T + 3) R cycles, the span of its CIC and FIR. A filter
 output is marked when the count is running. A point carries the overrange mark when one of its accumulated
-outputs was marked for ``a`` or for the ratio's test receiver.
+outputs was marked for ``a`` or for the ratio's test receiver. A count that runs when ``FILTER`` is written
+keeps its length.
 
 Memories
 --------

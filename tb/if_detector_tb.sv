@@ -132,6 +132,7 @@ module if_detector_tb;
   real period_ns = 12.5;
   real ring_ns = 40.0;
   real ring_phase_ns = 7.3;
+  real ring_stretch_ns = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -141,12 +142,17 @@ module if_detector_tb;
     end
   end
 
+  // A stretch set during a high phase lengthens the next low phase once, which moves later ring edges
+  // against core_clk.
   initial begin
     void'($value$plusargs("ring_ns=%f", ring_ns));
     #(ring_phase_ns);
     forever begin
+      #(ring_ns / 2.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
+      ring_clk = 1'b1;
       #(ring_ns / 2.0);
-      ring_clk = ~ring_clk;
+      ring_clk = 1'b0;
     end
   end
 
@@ -1536,9 +1542,278 @@ module if_detector_tb;
     check(trim_count == first_trim, "no pulse with leveling off");
   endtask
 
+  // Leveling updates against aimed writes
+  localparam logic [31:0] CLAMP_OPEN = 32'hFFFF0000;
+  localparam logic [31:0] CLAMP_FLOOR = 32'hFFFF7530;
+  localparam logic [31:0] CLAMP_CEILING = 32'h733C0000;
+  localparam logic [15:0] TRIM_MARK = 16'd17024;
+  localparam int AIM_FIRST = -8;
+  localparam int AIM_LAST = 3;
+  localparam int AIMS = AIM_LAST - AIM_FIRST + 1;
+
+  longint write_latency = 0;
+  longint update_grid = 0;
+
+  function automatic logic [15:0] clamped(input int value, input logic [31:0] clamp);
+    if (value < int'(clamp[15:0]))
+      return clamp[15:0];
+    if (value > int'(clamp[31:16]))
+      return clamp[31:16];
+    return value[15:0];
+  endfunction
+
+  function automatic string offset_text(input longint offset);
+    return offset > 0 ? $sformatf("+%0d", offset) : $sformatf("%0d", offset);
+  endfunction
+
+  // Sends a write whose TRIM pulse would come in core cycle `landing`
+  // One stretched ring low phase puts the first byte 3 ns after a core_clk edge. Every aimed frame then meets
+  // core_clk at the same phase, so the latency measured once holds for all of them.
+  task automatic aim_write(input logic [15:0] address, input logic [31:0] data, input longint landing);
+    real send_ns;
+    real stretch_ns;
+    send_ns = period_ns * (real'(landing - write_latency) + 0.5) + 3.0;
+    @(posedge ring_clk);
+    while (send_ns - $realtime >= 2.5 * ring_ns)
+      @(posedge ring_clk);
+    stretch_ns = send_ns - $realtime - 1.5 * ring_ns;
+    if (stretch_ns < 0.0)
+      fail($sformatf("write of %04h aimed at cycle %0d comes too late to send", address, landing));
+    ring_stretch_ns = stretch_ns;
+    @(negedge ring_clk);
+    #1;
+    ring_write(address, data);
+  endtask
+
+  // Waits for the next stim_trim_valid pulse, which must be an update on the grid
+  task automatic next_update(output int index);
+    int first;
+    first = trim_count;
+    while (trim_count == first)
+      @(posedge core_clk);
+    index = first;
+    if ((trim_cycle[index] - update_grid) % longint'(2 * rate) != 0)
+      fail($sformatf("pulse in cycle %0d is off the update grid, cycle %0d plus multiples of %0d", trim_cycle[index],
+                     update_grid, 2 * rate));
+  endtask
+
+  // Aims one write at an update after pulse `start` and checks every pulse up to the update after that one.
+  // Returns the landing reached (TRIM) or the clamps the met update took, 0 old and 1 new (LEVEL_CLAMP).
+  task automatic write_trial(input logic [15:0] address, input logic [31:0] value, input int offset,
+                             input logic [31:0] clamp_before, inout int start, output int outcome,
+                             output string miss);
+    longint period;
+    longint meet;
+    longint last;
+    longint next;
+    longint at;
+    logic [15:0] word;
+    logic [15:0] word_before;
+    logic [15:0] word_after;
+    logic [31:0] clamp_after;
+    longint pulse_offset;
+    int last_update;
+    bit written;
+    string name;
+    string trace;
+    period = 2 * rate;
+    clamp_after = address == A_CLAMP ? value : clamp_before;
+    name = address == A_TRIM ? $sformatf("TRIM write of %0d", value[15:0]) :
+           $sformatf("LEVEL_CLAMP write of %08h", value);
+    pulse_offset = offset == 0 ? 1 : offset;
+    outcome = -1;
+    miss = "";
+
+    // Aim at the first update that leaves time to send the frame
+    meet = trim_cycle[start] + period;
+    while (meet + offset - write_latency < cycle + 9)
+      meet += period;
+    last = meet + period;
+    aim_write(address, value, meet + offset);
+    while (cycle < last + 2)
+      @(posedge core_clk);
+
+    // Walk the pulses from the start
+    word = trim_log[start];
+    next = trim_cycle[start] + period;
+    written = address != A_TRIM;
+    last_update = -1;
+    trace = "";
+    for (int i = start + 1; i < trim_count && trim_cycle[i] <= last && miss == ""; i++) begin
+      at = trim_cycle[i];
+      trace = {trace, $sformatf(" %0d@%s", trim_log[i], offset_text(at - meet))};
+      if (at > next) begin
+        miss = $sformatf("no update pulse in cycle %s of the met update, next pulse in cycle %s",
+                         offset_text(next - meet), offset_text(at - meet));
+      end
+      else if (at == next) begin
+        // Allow either clamps at the met update only
+        word_before = clamped(int'(word) - 1, next > meet ? clamp_after : clamp_before);
+        word_after = clamped(int'(word) - 1, next < meet ? clamp_before : clamp_after);
+        if (trim_log[i] !== word_before && trim_log[i] !== word_after)
+          miss = $sformatf("update in cycle %s gives %0d, expected %0d%s", offset_text(at - meet), trim_log[i],
+                           word_before, word_after == word_before ? "" : $sformatf(" or %0d", word_after));
+        else if (at == meet && word_before != word_after)
+          outcome = trim_log[i] === word_after;
+        word = trim_log[i];
+        next += period;
+        last_update = i;
+      end
+      else if (!written) begin
+        written = 1'b1;
+        if (trim_log[i] !== value[15:0])
+          miss = $sformatf("the write's pulse in cycle %s carries %0d", offset_text(at - meet), trim_log[i]);
+        else if (at - meet != pulse_offset)
+          miss = $sformatf("the write's pulse comes in cycle %s, expected %s", offset_text(at - meet),
+                           offset_text(pulse_offset));
+        if (at - meet == pulse_offset)
+          outcome = offset;
+        word = trim_log[i];
+      end
+      else begin
+        miss = $sformatf("extra pulse with %0d in cycle %s", trim_log[i], offset_text(at - meet));
+      end
+    end
+    if (miss == "" && next <= last)
+      miss = $sformatf("no update pulse in cycle %s of the met update", offset_text(next - meet));
+    if (miss == "" && !written)
+      miss = "no pulse for the written word";
+
+    // Report, and start the next trial from the last update unless this one missed
+    if (miss == "") begin
+      check(1'b1, $sformatf("%s landing at %s: pulses%s", name, offset_text(offset), trace));
+      start = last_update;
+    end
+    else begin
+      miss = $sformatf("%s landing at %s: %s (pulses%s)", name, offset_text(offset), miss, trace);
+      $display("  miss %s", miss);
+      start = -1;
+    end
+  endtask
+
+  // Sweeps TRIM and LEVEL_CLAMP writes over every landing from 8 cycles before an update's pulse to 3 after
+  task automatic level_write_sweep();
+    int start;
+    int first_trim;
+    int outcome;
+    int misses;
+    int trials;
+    int trim_reached;
+    int clamp_reached;
+    int new_count [0:1];
+    bit ordered [0:1];
+    bit reached [0:AIMS - 1];
+    int clamps_taken [0:1][0:AIMS - 1];
+    longint landing;
+    string miss;
+    string missed;
+    section("leveling against TRIM and LEVEL_CLAMP writes that land 8 cycles before to 3 after an update's pulse");
+    prepare("lv_g31", 1'b0);
+    wait_steady();
+
+    // Set a target of 0 and g = 31, so that e = -p with 0 < p <= 2^31 and every step is -1
+    ring_write(A_TARGET, 32'h0);
+    ring_write(A_GAIN, 32'd31);
+    ring_write(A_CLAMP, CLAMP_OPEN);
+
+    // Measure the write latency with leveling off
+    write_latency = 0;
+    first_trim = trim_count;
+    landing = cycle + 20;
+    aim_write(A_TRIM, 32'd20000, landing);
+    wait_cycles(4);
+    check(trim_count == first_trim + 1 && trim_log[first_trim] == 16'd20000,
+          "aimed TRIM write of 20000 gives one pulse with leveling off");
+    write_latency = trim_cycle[first_trim] - landing;
+    $display("  a TRIM write pulses %0d core cycles after the core_clk edge that its first byte follows",
+             write_latency);
+
+    // Find the update grid
+    first_trim = trim_count;
+    ring_write(A_CTRL, LEVEL);
+    wait (trim_count >= first_trim + 2);
+    check(trim_cycle[first_trim + 1] - trim_cycle[first_trim] == 2 * rate,
+          $sformatf("updates %0d cycles apart after level_en, 2R = %0d", trim_cycle[first_trim + 1] -
+                    trim_cycle[first_trim], 2 * rate));
+    update_grid = trim_cycle[first_trim + 1];
+    start = first_trim + 1;
+    misses = 0;
+    trials = 0;
+    missed = "";
+
+    section("TRIM writes of 17024 with open clamps, each update one below the pulse before it");
+    for (int i = 0; i < AIMS; i++)
+      reached[i] = 1'b0;
+
+    // Aim a write at every landing
+    for (int offset = AIM_FIRST; offset <= AIM_LAST; offset++) begin
+      if (start < 0)
+        next_update(start);
+      write_trial(A_TRIM, 32'(TRIM_MARK), offset, CLAMP_OPEN, start, outcome, miss);
+      if (outcome >= AIM_FIRST && outcome <= AIM_LAST)
+        reached[outcome - AIM_FIRST] = 1'b1;
+      trials++;
+      if (miss != "") begin
+        misses++;
+        missed = {missed, "; ", miss};
+      end
+    end
+    trim_reached = 0;
+    for (int i = 0; i < AIMS; i++)
+      trim_reached += reached[i];
+
+    section("LEVEL_CLAMP writes switching between 30000 to 65535 and 0 to 29500, the trim held at either bound");
+
+    // Hold the trim at the floor of 30000
+    ring_write(A_CLAMP, CLAMP_FLOOR);
+    next_update(start);
+
+    // Aim each write, then its reverse, at every landing
+    for (int offset = AIM_FIRST; offset <= AIM_LAST; offset++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (start < 0)
+          next_update(start);
+        write_trial(A_CLAMP, side == 0 ? CLAMP_CEILING : CLAMP_FLOOR, offset, side == 0 ? CLAMP_FLOOR : CLAMP_CEILING,
+                    start, outcome, miss);
+        clamps_taken[side][offset - AIM_FIRST] = outcome;
+        trials++;
+        if (miss != "") begin
+          misses++;
+          missed = {missed, "; ", miss};
+        end
+      end
+    end
+
+    // Count the landings reached
+    clamp_reached = 0;
+    for (int i = 0; i < AIMS; i++)
+      clamp_reached += clamps_taken[0][i] >= 0 && clamps_taken[1][i] >= 0;
+    for (int side = 0; side < 2; side++) begin
+      new_count[side] = 0;
+      while (new_count[side] < AIMS && clamps_taken[side][new_count[side]] == 1)
+        new_count[side]++;
+      ordered[side] = 1'b1;
+      for (int i = new_count[side]; i < AIMS; i++)
+        ordered[side] &= clamps_taken[side][i] == 0;
+    end
+    $display("  landings reached from %0d to +%0d: TRIM %0d of %0d, LEVEL_CLAMP %0d of %0d", AIM_FIRST, AIM_LAST,
+             trim_reached, AIMS, clamp_reached, AIMS);
+
+    // Judge the sweep
+    check(misses == 0, $sformatf("leveling against writes: %0d of %0d trials missed%s", misses, trials, missed));
+    check(trim_reached == AIMS, $sformatf("TRIM: %0d of %0d landings from %0d to +%0d reached", trim_reached, AIMS,
+                                          AIM_FIRST, AIM_LAST));
+    check(clamp_reached == AIMS, $sformatf("LEVEL_CLAMP: %0d of %0d landings from %0d to +%0d reached both ways",
+                                           clamp_reached, AIMS, AIM_FIRST, AIM_LAST));
+    check(ordered[0] && ordered[1] && new_count[0] == new_count[1] && new_count[0] > 0 && new_count[0] < AIMS,
+          $sformatf("LEVEL_CLAMP: the met update takes the new clamps up to landing %s, the old ones after (%0d, %0d)",
+                    offset_text(AIM_FIRST + new_count[0] - 1), new_count[0], new_count[1]));
+    ring_write(A_CTRL, 32'h0);
+  endtask
+
   task automatic test_level();
     int first_trim;
-    section("level: TRIM writes, gain, clamps, floor rounding, reverse, R = 64, closed loop");
+    section("level: TRIM writes, gain, clamps, floor rounding, reverse, R = 64, closed loop, writes against updates");
     start_up();
     load_nco_table(1'b0);
     begin
@@ -1571,6 +1846,8 @@ module if_detector_tb;
                           trim_log[first_trim + 299], par[P_EXTRA + 1], par[P_EXTRA]));
     ring_write(A_CTRL, 32'h0);
     closed_loop = 1'b0;
+
+    level_write_sweep();
   endtask
 
   task automatic test_scaling();

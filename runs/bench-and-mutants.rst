@@ -112,13 +112,19 @@ filter window, so the reset values of ``hold_mode`` and ``start_local`` and the 
 never reach the ports in about 1,800 random sequences of writes, frames and resets that were tried. That
 rests on those trials only; the prover did not settle the three.
 
+The leveling change of 75ef4d9 and the write sweep of 9ec88f0 left the result as it was. ``.ci/run`` at
+9ec88f0, in a clean clone with an empty HOME, gave coverage of 98.5% of lines and 96.5% of branches and
+caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with the same seven survivors. It
+took 25 minutes beside a 12-thread flow run.
+
 Known weaknesses of the bench
 -----------------------------
 
 * Within a point the 2^m accumulated outputs are equal, so the rounding of the mean is not exercised.
-* The closed leveling loop is checked against a rest band, not exact values.
+* The closed leveling loop is checked against a rest band, not exact values. Exact words are checked only
+  with a step of -1, in the sweep of register writes against updates (``runs/leveling-writes.rst``).
 * Points that mix weak, saturated and overrange outputs within one point are not tested.
-* The ring clock runs at exactly 40 ns with a fixed offset, so clock-phase variety comes only from the reset
-  sweeps.
+* The ring clock runs at 40 ns with a fixed offset, apart from the single stretched low phases with which
+  the ``level`` run aims its writes, so clock-phase variety comes only from the reset sweeps and those.
 * Ratios of a turning reference are checked to 1/64 of their magnitude, because their exact value depends
   on the decimation phase.

@@ -394,5 +394,16 @@ parasitics extracted from the final layout.
      - 695,103
      - 73,817
      - r18-clean-clone.rst
+   * - r19
+     - 75ef4d9 and later
+     - ``make final``, 12 threads to placement and 8 after: clock tree built, in global routing
+     - +0.294
+     - 0
+     - +0.132
+     - not yet
+     - not yet
+     - 694,813
+     - 73,507
+     - r19-relayout.rst
 
 Cells and cell area are after synthesis, before scan replacement and repair.

@@ -1,0 +1,54 @@
+Layout of the changed leveling RTL (r19)
+========================================
+
+The leveling change of 75ef4d9 (``runs/leveling-writes.rst``) changes the synthesized netlist, so the
+frozen design is laid out again from synthesis. The outline, the SRAM placement and the pins are the
+frozen ones, and no flow script or setting changed.
+
+The run
+-------
+
+r19 runs in a clone of the project under ``/var/cache``, made at 75ef4d9 and moved during the run to later
+commits that change documents, the bench and the shift constraints only. No input of a stage up to the
+final database changed between them, as the stage hashes show. ``make final NUM_CORES=12`` started at
+15:29 UTC. Timing-driven global placement took 93 minutes at 12 threads, against 58 minutes in r12 at 8
+threads. Its log gives 9,071 s of user and 3,083 s of system
+time, and two of six samples of the main thread (gdb) found it in ``sched_yield`` inside
+``GraphDelayCalc::findDelays``, waiting for the timer's threads, which the resizer calls for every
+repaired net. The run was stopped once ``placed.odb`` was written and went on with ``make final
+NUM_CORES=8`` from the clock tree, so that stages up to placement are at 12 threads and the rest at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+   * - Synthesis
+     - 12
+     - 6
+   * - Floorplan
+     - 12
+     - 1
+   * - Global placement, timing-driven
+     - 12
+     - 93
+   * - Repair and legalization
+     - 12
+     - 7
+   * - Clock tree and its repair
+     - 8
+     - 12
+
+Placement and clock tree
+------------------------
+
+Yosys gives 73,507 cells of 694,813 um2 after synthesis (release 1.2: 73,807 cells of 695,103 um2, by
+sign-off's count). The flow's checks of the placed and clock tree databases, with placement parasitics at
+ss and ff (ideal clocks on the placed database, propagated on the clock tree's)::
+
+   placed      func worst slack slow max -0.280   tns -0.70   fast min +0.049
+   clock tree  func worst slack slow max +0.294   tns 0       fast min +0.132
+   clock tree  shift worst slack slow max +18.465             fast min +0.132
+
+The plan aims at better than -0.6 ns after placement.

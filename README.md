@@ -7,75 +7,46 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 
 ![if_detector after routing and closure, run rel6, cells coloured by unit](runs/rel6-final.png)
 
-Release 1.2 is commit 2ee9e3f, tagged `v1.2`. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` at that
-commit (run rel8) gave **SIGNOFF PASS** under signoff's release bars for the frozen design `if_detector`
-(30 groups) and for the kit-update ECO `if_detector_eco` (31 groups), each in modes func and shift, and
-every own check of both passed, the SRAM clock skew check on ports 0 and 1 among them.
+The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
+meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
+r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
+as before (`runs/r19-relayout.rst`). At this commit r19 has passed placement and the clock tree and is in
+global routing, so neither configuration of the current RTL is signed off yet.
 
-rel8 did not start from an empty clone. Its build folder held every stage already built: up to detailed
-routing from rel5, an empty clone at c8f864d whose routed database is byte-identical to releases 1.0 and
-1.1; the closure stage, the final database and the ECO from rel6 at commit 5e75132. At 2ee9e3f make found
-the input hashes of every stage equal, so rel8 ran the views, the two sign-off commands and the own checks
-(`runs/r17-release.rst`).
-
-rel9 then built release 1.2 from an empty clone with one `make signoff SIGNOFF_FLAGS=--release
-NUM_CORES=8`, at 8625ad9, which differs from 2ee9e3f in documents only. The run was cut off once in global
-routing and started again with the same command; its first part, up to the clock tree, ran at 91515cb,
-which differs from 8625ad9 in one README line. It gave **SIGNOFF PASS** of `if_detector` (30 groups) and
-of `if_detector_eco` (31 groups), every own check of both passed, and make ended with exit 0. Its
-floorplan, placed, clock tree, routed and final databases and the ECO's final database equal release
-1.2's byte for byte (`runs/r18-clean-clone.rst`).
-
-Release 1.2 differs from release 1.1 in the closure stage's SRAM clock trim, which now covers port 1 of
-the NCO table (the only SRAM whose port 1 is read), and in the SRAM clock skew check, which now follows
-that port. Release 1.1's final database had that port's registers up to 0.633 ns from `clk1` at ss,
-against the plan's 0.3 ns; release 1.2's has them within -0.163 to +0.009 ns (`runs/r15-sram-port1.rst`).
-The frozen design's sign-off figures stayed as they were; the ECO's setup at ss went from +0.267 to
-+0.252 ns, and the setup margin with met1 to met3 capacitance raised from +0.080 to +0.077 ns.
-
-Release 1.1 (commit 6e866d8, tag `v1.1`, run rel3) and release 1.0 (commit b79578a, tag `v1.0`) were
-signed off with the SRAM clock skew check on port 0 only (`runs/r14-release.rst`).
-
-The frozen design's final database (rel6) has setup +0.352 ns at ss and hold +0.062 ns at ff, no pin over
-its slew or capacitance limit, clock slew 125 ps, taps within 13.8 um, clean DRC and LVS, antennas, the RTL
-comparison, 183 mW and IR drop 0.44%, all within 2% of the record in `runs/signoff.csv`. The project's own
-checks passed: floorplan and scan chains, scan shift through all eight chains, four-state simulation, hold
-buffers (0.80% of cell area), SRAM clock skew on every read port (worst -0.291 ns at ss), the setup margin
-for the kit update and the views against the block (6.6 ps).
-
-The kit-update ECO on it (eco8, built in rel6) replaced 5,919 withdrawn instances and changed or added 0.14%
-of the instances beyond them. On the updated kit it has setup +0.252 ns at ss and hold +0.062 ns at ff, no
-slew or capacitance miss, clean DRC and LVS, 185 mW and IR drop 0.44%, with every own ECO check passing,
-SRAM clock skew at -0.299 ns among them (`doc/kit_update.rst`).
+The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
+75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design
+`if_detector` (30 groups) and for the kit-update ECO `if_detector_eco` (31 groups), each in modes func and
+shift, with every own check of both passing, in run rel8 and again from an empty clone in rel9
+(`runs/r17-release.rst`, `runs/r18-clean-clone.rst`). The table below gives those figures beside r19's.
 
 ## Targets and results
 
-Figures are from rel8's sign-off and own checks (commit 2ee9e3f) on rel6's final database unless another
-source is named. rel9 (8625ad9, from an empty clone) rebuilt that database and gave the same figures.
-Release 1.1's (run r12e, rebuilt in rel3) were the same where the table gives no other.
+The release 1.2 column gives rel8's sign-off and own checks at commit 2ee9e3f on rel6's final database,
+which rel9 rebuilt from an empty clone with the same figures. The r19 column gives the current RTL's
+figures so far, each with the run or commit that made it.
 
-| Target (specification) | Result | Source |
+| Target (specification) | Current RTL (r19) | Release 1.2 (rel8, leveling RTL before 75ef4d9) |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.352 ns worst setup in func, extracted | signoff slack, rel8 |
-| Ring clock 25 MHz, 1 ns uncertainty | met | signoff slack, rel8 |
-| Hold 50 ps uncertainty, at ff | met, +0.062 ns in func and shift | signoff slack, rel8 |
-| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`) | signoff bench, rel8 |
-| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run | signoff bench, which evaluates the assertions (r16), rel8 |
-| About 38,000 cells (ceiling 76,000) | 73,807 after synthesis (speed-mapped, MACS = 1) | signoff size, rel8 |
-| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed | signoff, rel8 |
-| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 49.7% utilization after routing | signoff goals, rel8 |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (release 1.1: +0.353 and +0.080 ns; r12: +0.301 and +0.008 ns) | `scripts/cap_margin.py`, rel8 |
-| Static IR drop 3% per rail, SRAMs at 5 mW | 0.44% at tt, 183 mW on the workload | signoff ir and power, rel8 |
-| Slew 0.75 ns, pin capacitance | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (r12: 8 pins over, 0.781 ns) | signoff electrical, rel8 |
-| Clock slew 150 ps at tt | met, worst 125 ps | signoff clocks, rel8 |
-| Taps within 15 um, LVS | met, worst 13.8 um; LVS clean | signoff placement and lvs, rel8 |
-| DRC | clean | signoff drc, rel8 |
-| SRAM clock within 0.3 ns of its registers | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss, extracted with the kit's rules (release 1.1: -0.633 to -0.481 ns, not met, which its check did not follow) | `scripts/sram_clock_skew.py`, rel8 |
-| Hold buffers under 8% of cell area | 0.80% | `scripts/hold_buffers.py`, rel8 |
-| Coverage 90% of lines and branches | 98.4% of lines, 96.5% of branches | signoff coverage, rel8 |
-| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% | signoff mutants, rel8 |
-| Hand-off views match the block's timing within 20 ps | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each | `make views_check`, rel8 |
-| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) | ECO sign-off and own checks, eco8 in rel8 at 2ee9e3f (`doc/kit_update.rst`) |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | not yet signed off | met, +0.352 ns worst setup in func, extracted (signoff slack) |
+| Ring clock 25 MHz, 1 ns uncertainty | not yet signed off | met (signoff slack) |
+| Hold 50 ps uncertainty, at ff | not yet signed off | met, +0.062 ns in func and shift (signoff slack) |
+| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`, signoff bench in `.ci/run` at 9ec88f0) | 64 (signoff bench) |
+| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run, also against aimed register writes (9ec88f0) | 7, held by the same assertion (signoff bench, which evaluates the assertions, `runs/r16-bench-assertions.rst`) |
+| About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count (r19), not yet judged by signoff size | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
+| Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
+| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not yet routed | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
+| Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
+| Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |
+| Taps within 15 um, LVS | not yet signed off | met, worst 13.8 um; LVS clean (signoff placement and lvs) |
+| DRC | not yet signed off | clean (signoff drc) |
+| SRAM clock within 0.3 ns of its registers | not yet measured | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss (`scripts/sram_clock_skew.py`) |
+| Hold buffers under 8% of cell area | not yet measured | 0.80% (`scripts/hold_buffers.py`) |
+| Coverage 90% of lines and branches | 98.5% of lines, 96.5% of branches (signoff coverage in `.ci/run` at 9ec88f0) | 98.4% of lines, 96.5% of branches (signoff coverage) |
+| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants in `.ci/run` at 9ec88f0) | 86.7% and 85.0% (signoff mutants) |
+| Hand-off views match the block's timing within 20 ps | not yet built | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
+| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | not yet built | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -83,18 +54,22 @@ The RTL is frozen at commit ce047dc, after the ratio unit's last pipeline change
 it: 73,817 synthesized cells of 695,103 um2 and SRAMs of 2,470,081 um2 fill a core of 7,026,619 um2 to 45%,
 which gives a die of 3,163 x 2,259 um (7.15 mm2), now a locked goal of the specification.
 `scripts/check_floorplan.py` fails on any other die. A later RTL change needs a reason from a report, a
-review or a failing test. The checks on the final netlists of r08 to r12 called for none.
+review or a failing test. There has been one: the leveling change of 75ef4d9, for the write sweep that
+fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
 
 ## What is open
 
 `signoff/pending` lists what the sign-off command still finds open; it is empty. The project's own
 weaknesses follow.
 
-- The empty-clone run of release 1.2 (rel9) was not one uninterrupted process: it was cut off in global
-  routing and resumed by the same command, make keeping the stages up to the clock tree, and its two parts
-  ran at two commits that differ in one README line. Release 1.2's tagged run (rel8) reused stages built
-  by rel5 and rel6, whose input hashes make found equal at 2ee9e3f. Release 1.1's run (rel3) moved its
-  clone from a13fe2b to 6e866d8 during detailed routing.
+- The current RTL (75ef4d9 on) is not signed off: its layout, run r19, is still being built, and neither
+  `make signoff` nor the own checks have run on it. Until they have, the signed-off state is release 1.2,
+  on the earlier leveling RTL.
+- The write sweep sees every mix of two leveling settings but one: an update that took the old lowest
+  trim with the new highest would give the same word as the old setting at a step of -1
+  (`runs/leveling-writes.rst`).
+- Seven mutants survive the bench, within the bars; `runs/bench-and-mutants.rst` gives each with its
+  reason.
 - In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3
   to rel8); `signoff lock` in the project's folder passes.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.077 ns at
@@ -117,7 +92,8 @@ The test command, which CI runs through `.ci/run`:
 It runs signoff's lock, design, bench (which evaluates the RTL's assertions), coverage and mutant checks,
 synthesizes, floorplans and places the
 block globally in `build/ci`, then runs `signoff run --early` on that database and
-`scripts/check_floorplan.py`. It took 16 minutes through `.ci/run` in a clean clone with an empty HOME (commit 023d8ca, 4 threads, beside an 8-thread flow run).
+`scripts/check_floorplan.py`. It took 25 minutes through `.ci/run` in a clean clone with an empty HOME
+(commit 9ec88f0, beside a 12-thread flow run).
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about an
 hour at 8 threads), `make cts`, `make global_route`, `make route`, `make final` (the closure stage on the
@@ -128,7 +104,7 @@ abstract's port timing against the block's own), `make views_export` (the LEF an
 eco_views`, `eco_views_check` and `eco_views_export` (the same for the ECO, into `views/kit_update/`),
 `make frozen_signoff` and `make eco_signoff` (each half of `make signoff`), `make check`, `make early` and
 `make step STEPS=...` (single flow steps in a build folder). `NUM_CORES` sets the thread count (4 by
-default; the runs in `runs/` used 4 to 8) and `BUILD` the build folder (`build/if_detector`). Each stage
+default; the runs in `runs/` used 4 to 12) and `BUILD` the build folder (`build/if_detector`). Each stage
 runs again only when the content of its inputs changes.
 
 The closure stage (`flow/tcl/eco.tcl` without a kit update) extracts the routed wiring with the kit's
@@ -149,29 +125,16 @@ hold-buffer area, SRAM clock skew, the capacitance margin of the kit update and 
 block's timing. The ECO part builds the kit-update ECO and its views, runs `signoff
 run signoff/if_detector_eco.toml` and the ECO's own checks (`doc/kit_update.rst`). The ECO builds beside
 the frozen part, and the two parts' sign-off commands and own checks take turns under a lock. Every check
-runs even when another fails, and the target fails if any did. At 8 threads the flow took 4 hours to the routed
-database in r12 (global placement 58 minutes, global routing with its repairs 67, detailed routing 48), and
-the closure stage two rounds of 24 and 15 minutes in r12e; the views took 10 minutes, the sign-off command
-32 to 50 minutes (DRC most of it) and the project's checks about 20. In r14 at 8 threads the ECO part took 1
-hour 47 minutes from the final database: synthesis with the updated Liberty 4 minutes, rounds of 32, 12 and
-11 minutes (21,206, 142 and 16 nets rerouted), the report and GDS 4, the views 2, the sign-off command 33
-and the own checks 9. In rel3, `make signoff` from a clean clone took 4 hours 59 minutes: 3 hours 8 minutes
-to the final database (placement 54 minutes, global routing 48, detailed routing 40, closure 34), then the
-frozen part, about an hour, beside the ECO part's 1 hour 51 minutes. Machines differ: on the machine of
-rel5 the same 8-thread flow took 4 hours 54 minutes to the final database (placement 77 minutes, clock tree
-11, global routing 100, detailed routing 58, closure 44), so a whole `make signoff` there needs about 8
-hours, more than one working session. At one reading in rel3 the frozen
-sign-off and the ECO held 27 GB of memory between them, so leave no other large run beside them (a third
-sign-off beside them was killed for memory in r14). With every stage already built, the two sign-off
-commands ran side by side, and the kernel killed the ECO's for memory (rel7); since then the two parts'
-sign-off commands and own checks take turns under a lock, while the ECO builds beside the frozen part. On that machine, in
-rel6 the closure stage and final database took 41 minutes and the ECO 1 hour 21 minutes (rounds of 40, 17
-and 12 minutes); in rel8, with every stage built, the frozen part took 1 hour 2 minutes (the sign-off
-command 38, its own checks 21) and the ECO part then 1 hour 3 minutes (the sign-off command 48, its own
-checks 14), 2 hours 4 minutes in all. rel9, from an empty clone on that machine, took 1 hour 25 minutes to
-the clock tree, then after a restart 1 hour 52 minutes of global routing, 63 minutes of detailed routing,
-49 of closure, report and GDS, 3 for the views, 70 for the frozen part, and 63 for the ECO part after the
-ECO's 95-minute build beside the frozen part (`runs/r18-clean-clone.rst`).
+runs even when another fails, and the target fails if any did.
+
+A whole `make signoff` from an empty clone takes 5 to 8 hours at 8 threads, depending on the machine:
+rel3 took 4 hours 59 minutes, rel9 about 7 hours 30 minutes (placement 71 minutes, global routing 112,
+detailed routing 63, closure 49, the frozen part 70 beside the ECO's 95-minute build, then the ECO part
+63; `runs/r18-clean-clone.rst`). In r19, at 12 threads, timing-driven global placement took 93 minutes, with a
+quarter of its processor time in the kernel, and two of six samples of its main thread found it yielding
+inside the timer's delay calculation, so r19 went on at 8 threads from the clock tree. The frozen sign-off and the ECO held 27 GB between
+them at one reading (rel3), and the two sign-off commands side by side were killed for memory (rel7),
+hence the lock; leave no other large run beside them.
 
 ## Layout of the repository
 

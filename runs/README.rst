@@ -396,11 +396,12 @@ parasitics extracted from the final layout.
      - r18-clean-clone.rst
    * - r19
      - 75ef4d9 and later
-     - ``make final``, 12 threads to placement and 8 after: clock tree built, in global routing
+     - ``make final``, 12 threads to placement and 8 after: globally routed, in detailed routing (slack
+       and hold of the clock tree database)
      - +0.294
      - 0
      - +0.132
-     - not yet
+     - 0
      - not yet
      - 694,813
      - 73,507

@@ -39,6 +39,9 @@ NUM_CORES=8`` from the clock tree, so that stages up to placement are at 12 thre
    * - Clock tree and its repair
      - 8
      - 12
+   * - Global routing, repair and antennas
+     - 8
+     - 91
 
 Placement and clock tree
 ------------------------
@@ -52,3 +55,16 @@ ss and ff (ideal clocks on the placed database, propagated on the clock tree's):
    clock tree  shift worst slack slow max +18.465             fast min +0.132
 
 The plan aims at better than -0.6 ns after placement.
+
+Global routing
+--------------
+
+Global routing ended its extra rounds with no overflow (``Total 3309806 550534 16.63% 0 / 0 / 0``) and
+5.36 m of wire. The repair on global-route parasitics then resized 2,124 instances and buffered 498 nets,
+and the setup repair stopped at the reset synchronizer's first stage::
+
+   final |  0 | 224 | 119 | 4 | 77 | +0.0% | -1.475 | -1.5 | -1.5 | 20 | u_ring_bridge/u_core_reset_sync/first_stage$_DFF_PN0_/D
+
+That path exists only under the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, as in
+every earlier run (r10: -1.46 ns); the closure stage and sign-off time the ``func`` constraints. Hold
+repair inserted 38 buffers (worst +0.151 ns at the end), and antenna repair 375 diodes in two passes.

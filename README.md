@@ -10,8 +10,8 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
-as before (`runs/r19-relayout.rst`). At this commit r19 has passed placement and the clock tree and is in
-global routing, so neither configuration of the current RTL is signed off yet.
+as before (`runs/r19-relayout.rst`). At this commit r19 has passed global routing with no overflow and is in
+detailed routing, so neither configuration of the current RTL is signed off yet.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design

@@ -396,8 +396,8 @@ parasitics extracted from the final layout.
      - r18-clean-clone.rst
    * - r19
      - 75ef4d9 and later
-     - ``make final``, 12 threads to placement and 8 after: globally routed, in detailed routing (slack
-       and hold of the clock tree database)
+     - ``make final``, 12 threads to placement and 8 after: routed, in the closure stage (slack and hold
+       of the clock tree database; DRC count of the detailed router)
      - +0.294
      - 0
      - +0.132

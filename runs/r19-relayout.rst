@@ -42,6 +42,9 @@ NUM_CORES=8`` from the clock tree, so that stages up to placement are at 12 thre
    * - Global routing, repair and antennas
      - 8
      - 91
+   * - Detailed routing with three antenna rounds, and fill
+     - 8
+     - 99
 
 Placement and clock tree
 ------------------------
@@ -68,3 +71,11 @@ and the setup repair stopped at the reset synchronizer's first stage::
 That path exists only under the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, as in
 every earlier run (r10: -1.46 ns); the closure stage and sign-off time the ``func`` constraints. Hold
 repair inserted 38 buffers (worst +0.151 ns at the end), and antenna repair 375 diodes in two passes.
+
+Detailed routing
+----------------
+
+The detailed router went from 53,943 violations after its first pass to none, and each of its three
+antenna rounds rerouted the repaired nets to none again. One net was left over its antenna ratio
+(``ANT-0002 Found 1 net violations``), for the closure stage's antenna repair. The routed design fills
+50% of the core.

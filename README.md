@@ -10,8 +10,9 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
-as before (`runs/r19-relayout.rst`). At this commit r19 has passed global routing with no overflow and is in
-detailed routing, so neither configuration of the current RTL is signed off yet.
+as before (`runs/r19-relayout.rst`). At this commit r19 is routed, with no overflow in global routing and no
+violation left by the detailed router, and is in its closure stage, so neither configuration of the
+current RTL is signed off yet.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design
@@ -35,7 +36,7 @@ figures so far, each with the run or commit that made it.
 | About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count (r19), not yet judged by signoff size | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
 | Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
 | Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not yet routed | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not yet measured | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
 | Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
 | Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |

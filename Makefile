@@ -196,7 +196,9 @@ OPENLANE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc ECO_LIMIT_PCT= ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' \
   ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre \
   ECO_TIMING_ARGS='-skip_buffer_removal' SETUP_SLACK_MARGIN=0.35 HOLD_SLACK_MARGIN=0.05 SLEW_MARGIN=20
-CLOSURE_REROUTE_NETS ?=
+# Route the sequencer point register's reset net from the start. In r19 the router ripped it up beside a
+# rerouted net and stopped on its RESET_B pin without an access point (DRT-1231), as in r09.
+CLOSURE_REROUTE_NETS ?= net25885
 
 $(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
 	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT) $(CLOSURE_SCRIPTS) $(FLOW_SDC),echo "$(LYT_EDIT)" "$(CLOSURE_ARGS)"; $(call config_sections,Finishing))

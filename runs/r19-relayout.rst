@@ -79,3 +79,22 @@ The detailed router went from 53,943 violations after its first pass to none, an
 antenna rounds rerouted the repaired nets to none again. One net was left over its antenna ratio
 (``ANT-0002 Found 1 net violations``), for the closure stage's antenna repair. The routed design fills
 50% of the core.
+
+Closure stage
+-------------
+
+The first attempt of the closure stage (20:36 to 20:58) repaired the routed design, extracted with the
+kit's rules, to setup +0.336 ns at ss and hold +0.074 ns at ff, with the SRAM clock trim on every port
+(the history SRAMs' write registers within +0.078 to +0.108 ns of their clock pins)::
+
+   after repair       0.336  0.330  3.055  0.074  (setup slow, hold slow, setup fast, hold fast)
+   after legalizing   0.336  0.330  3.055  0.074
+
+It then rerouted 92 nets, and the detailed router stopped with an error at 90% of its first pass::
+
+   [ERROR DRT-1231] Pin u_sequencer/point\[0\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The flop's reset net (``net25885``, 18 pins) was not one of the rerouted nets. As in r09, the router ripped
+it up beside a rerouted net and then found no access point on the pin, which a net routed from the start
+does not meet. ``CLOSURE_REROUTE_NETS`` now names that net, so that the closure stage takes its wiring off
+with the others (d7f08b3), and the stage was started again at 21:01.

@@ -11,8 +11,9 @@ The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` 
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
 as before (`runs/r19-relayout.rst`). At this commit r19 is routed, with no overflow in global routing and no
-violation left by the detailed router, and is in its closure stage, so neither configuration of the
-current RTL is signed off yet.
+violation left by the detailed router, and is in its closure stage, started again after its first attempt
+stopped in the detailed router (`runs/r19-relayout.rst`), so neither configuration of the current RTL is
+signed off yet.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design

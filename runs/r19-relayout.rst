@@ -98,3 +98,12 @@ The flop's reset net (``net25885``, 18 pins) was not one of the rerouted nets. A
 it up beside a rerouted net and then found no access point on the pin, which a net routed from the start
 does not meet. ``CLOSURE_REROUTE_NETS`` now names that net, so that the closure stage takes its wiring off
 with the others (d7f08b3), and the stage was started again at 21:01.
+
+The second attempt rerouted 93 nets, and the detailed router went from 808 violations to none; one antenna
+round left no antenna violation. Extracted again, round 1 ended at setup +0.295 ns at ss and hold +0.062 ns
+at ff, with one standard-cell pin over the slew limit, so the second round runs on its result::
+
+   after repair       0.336  0.330  3.055  0.074  (setup slow, hold slow, setup fast, hold fast)
+   after the ECO      0.295  0.319  3.055  0.062
+   standard-cell pins over the slew limit: 1
+   resized 35, added 10, removed 0: 0.05% of 89307 instances

@@ -396,11 +396,11 @@ parasitics extracted from the final layout.
      - r18-clean-clone.rst
    * - r19
      - 75ef4d9 and later
-     - ``make final``, 12 threads to placement and 8 after: routed, in the closure stage (slack and hold
-       of the clock tree database; DRC count of the detailed router)
-     - +0.294
+     - ``make final``, 12 threads to placement and 8 after: final database and GDS, closure in two rounds
+       (slack and hold by the closure stage's extraction; DRC count of the detailed router); not signed off
+     - +0.264
      - 0
-     - +0.132
+     - +0.062
      - 0
      - not yet
      - 694,813

@@ -107,3 +107,18 @@ at ff, with one standard-cell pin over the slew limit, so the second round runs 
    after the ECO      0.295  0.319  3.055  0.062
    standard-cell pins over the slew limit: 1
    resized 35, added 10, removed 0: 0.05% of 89307 instances
+
+Round 2 repaired only to +0.305 ns, rerouted 22 nets, and ended at setup +0.264 ns at ss and hold
++0.062 ns at ff by its own extraction. The report step and the GDS followed, and ``make final`` ended
+with exit 0 at 22:17 (closure stage 76 minutes)::
+
+   after repair       0.305  0.319  3.039  0.062  (setup slow, hold slow, setup fast, hold fast)
+   after the ECO      0.264  0.323  3.039  0.062
+
+The final database meets timing, but its setup slack at ss is 36 ps short of the +0.3 ns that the plan
+keeps for the kit update, and that miss stands in ``signoff/pending`` under the key ``margin``. Both
+rounds lost 0.041 ns in rerouting, and round 2's repair gained only 0.010 ns, so a third round of the
+same kind is not expected to reach +0.3 ns. The failing paths have not been read yet. The sign-off
+command, the own checks and the kit-update ECO have not run on this database.
+
+.. image:: r19-final.png

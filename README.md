@@ -5,15 +5,16 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![if_detector after routing and closure, run rel6, cells coloured by unit](runs/rel6-final.png)
+![if_detector after routing and closure, run r19 at d7f08b3, cells coloured by unit](runs/r19-final.png)
 
 The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
-as before (`runs/r19-relayout.rst`). At this commit r19 is routed, with no overflow in global routing and no
-violation left by the detailed router, and is in its closure stage, started again after its first attempt
-stopped in the detailed router (`runs/r19-relayout.rst`), so neither configuration of the current RTL is
-signed off yet.
+as before (`runs/r19-relayout.rst`). At this commit r19 has built its final database and GDS. The closure stage's own timing, extracted with the
+kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two rounds. That meets timing, but
+not the +0.3 ns of setup that the plan keeps for the kit update, and the miss stands in `signoff/pending`.
+The sign-off command, the own checks and the kit-update ECO have not run on this database, so neither
+configuration of the current RTL is signed off.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design
@@ -29,15 +30,15 @@ figures so far, each with the run or commit that made it.
 
 | Target (specification) | Current RTL (r19) | Release 1.2 (rel8, leveling RTL before 75ef4d9) |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | not yet signed off | met, +0.352 ns worst setup in func, extracted (signoff slack) |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | +0.264 ns worst setup in func by the closure stage's extraction (r19), not yet signed off | met, +0.352 ns worst setup in func, extracted (signoff slack) |
 | Ring clock 25 MHz, 1 ns uncertainty | not yet signed off | met (signoff slack) |
-| Hold 50 ps uncertainty, at ff | not yet signed off | met, +0.062 ns in func and shift (signoff slack) |
+| Hold 50 ps uncertainty, at ff | +0.062 ns in func by the closure stage's extraction (r19), not yet signed off | met, +0.062 ns in func and shift (signoff slack) |
 | One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`, signoff bench in `.ci/run` at 9ec88f0) | 64 (signoff bench) |
 | Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run, also against aimed register writes (9ec88f0) | 7, held by the same assertion (signoff bench, which evaluates the assertions, `runs/r16-bench-assertions.rst`) |
 | About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count (r19), not yet judged by signoff size | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
 | Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
 | Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not yet measured | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns by the closure stage (r19); `scripts/cap_margin.py` not yet run | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
 | Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
 | Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |
@@ -61,12 +62,16 @@ fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
 
 ## What is open
 
-`signoff/pending` lists what the sign-off command still finds open; it is empty. The project's own
-weaknesses follow.
+`signoff/pending` lists what is still open; it holds the setup margin of r19 under the project's own key
+`margin`. The project's own weaknesses follow.
 
-- The current RTL (75ef4d9 on) is not signed off: its layout, run r19, is still being built, and neither
-  `make signoff` nor the own checks have run on it. Until they have, the signed-off state is release 1.2,
-  on the earlier leveling RTL.
+- The current RTL (75ef4d9 on) is not signed off. Its layout, run r19, has a final database, but neither
+  `make signoff` nor the own checks have run on it, and its kit-update ECO is not built. Until they have,
+  the signed-off state is release 1.2, on the earlier leveling RTL.
+- r19's final database keeps +0.264 ns of setup at ss by the closure stage's timing, 36 ps short of the
+  +0.3 ns that the plan keeps for the kit update (`signoff/pending`). Round 1 repaired to +0.336 ns and
+  lost 0.041 ns in rerouting, and round 2 repaired only to +0.305 ns and lost 0.041 ns again. A third
+  round, or a repair aimed at the failing paths on the routed database, is the next step.
 - The write sweep sees every mix of two leveling settings but one: an update that took the old lowest
   trim with the new highest would give the same word as the old setting at a step of -1
   (`runs/leveling-writes.rst`).

@@ -118,7 +118,12 @@ with exit 0 at 22:17 (closure stage 76 minutes)::
 The final database meets timing, but its setup slack at ss is 36 ps short of the +0.3 ns that the plan
 keeps for the kit update, and that miss stands in ``signoff/pending`` under the key ``margin``. Both
 rounds lost 0.041 ns in rerouting, and round 2's repair gained only 0.010 ns, so a third round of the
-same kind is not expected to reach +0.3 ns. The failing paths have not been read yet. The sign-off
-command, the own checks and the kit-update ECO have not run on this database.
+same kind is not expected to reach +0.3 ns. The failing paths have not been read yet. On this database ``make views`` and ``make views_check`` passed (750 arcs per corner,
+largest differences 7.4, 6.3 and 4.7 ps at ss, tt and ff), and the new Liberty abstracts were committed
+(0545071; the LEF abstract is unchanged). ``scripts/cap_margin.py`` read ``worst setup slack 0.264`` with
+the kit's rules; its case with met1 to met3 capacitance raised had not finished at the end of the working
+session. ``make frozen_checks`` was started at 22:24 and had passed rebuilt, design, size, bench,
+structure, coverage, equiv, crossings and antenna when the session ended; the rest of that run, and the
+kit-update ECO, did not run.
 
 .. image:: r19-final.png

@@ -13,8 +13,10 @@ r19 lays the block out again from synthesis at that RTL, with the outline, the S
 as before (`runs/r19-relayout.rst`). At this commit r19 has built its final database and GDS. The closure stage's own timing, extracted with the
 kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two rounds. That meets timing, but
 not the +0.3 ns of setup that the plan keeps for the kit update, and the miss stands in `signoff/pending`.
-The sign-off command, the own checks and the kit-update ECO have not run on this database, so neither
-configuration of the current RTL is signed off.
+On this database the views check passed (largest difference 7.4 ps at ss) and `scripts/cap_margin.py`
+read +0.264 ns with the kit's rules. A sign-off run was started on it (rebuilt, design, size, bench,
+structure, coverage, equiv, crossings and antenna had passed when this was written), but it has not
+finished, and the kit-update ECO is not built, so neither configuration of the current RTL is signed off.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design
@@ -35,10 +37,10 @@ figures so far, each with the run or commit that made it.
 | Hold 50 ps uncertainty, at ff | +0.062 ns in func by the closure stage's extraction (r19), not yet signed off | met, +0.062 ns in func and shift (signoff slack) |
 | One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`, signoff bench in `.ci/run` at 9ec88f0) | 64 (signoff bench) |
 | Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run, also against aimed register writes (9ec88f0) | 7, held by the same assertion (signoff bench, which evaluates the assertions, `runs/r16-bench-assertions.rst`) |
-| About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count (r19), not yet judged by signoff size | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
+| About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count; signoff size passed (r19 at 0545071) | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
 | Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
 | Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns by the closure stage (r19); `scripts/cap_margin.py` not yet run | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns with the kit's rules (`scripts/cap_margin.py`, r19 at 0545071); the raised case had not finished | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
 | Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
 | Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |
@@ -48,7 +50,7 @@ figures so far, each with the run or commit that made it.
 | Hold buffers under 8% of cell area | not yet measured | 0.80% (`scripts/hold_buffers.py`) |
 | Coverage 90% of lines and branches | 98.5% of lines, 96.5% of branches (signoff coverage in `.ci/run` at 9ec88f0) | 98.4% of lines, 96.5% of branches (signoff coverage) |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants in `.ci/run` at 9ec88f0) | 86.7% and 85.0% (signoff mutants) |
-| Hand-off views match the block's timing within 20 ps | not yet built | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
+| Hand-off views match the block's timing within 20 ps | met, largest difference 7.4 ps at ss, 6.3 at tt, 4.7 at ff over 750 arcs each (`make views_check`, r19) | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
 | Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | not yet built | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 
 ## RTL freeze
@@ -65,8 +67,9 @@ fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
 `signoff/pending` lists what is still open; it holds the setup margin of r19 under the project's own key
 `margin`. The project's own weaknesses follow.
 
-- The current RTL (75ef4d9 on) is not signed off. Its layout, run r19, has a final database, but neither
-  `make signoff` nor the own checks have run on it, and its kit-update ECO is not built. Until they have,
+- The current RTL (75ef4d9 on) is not signed off. Its layout, run r19, has a final database, but no
+  sign-off run on it has finished, only the views and margin checks of the own checks have run, and its
+  kit-update ECO is not built. Until they have,
   the signed-off state is release 1.2, on the earlier leveling RTL.
 - r19's final database keeps +0.264 ns of setup at ss by the closure stage's timing, 36 ps short of the
   +0.3 ns that the plan keeps for the kit update (`signoff/pending`). Round 1 repaired to +0.336 ns and

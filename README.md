@@ -73,8 +73,9 @@ fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
   the signed-off state is release 1.2, on the earlier leveling RTL.
 - r19's final database keeps +0.264 ns of setup at ss by the closure stage's timing, 36 ps short of the
   +0.3 ns that the plan keeps for the kit update (`signoff/pending`). Round 1 repaired to +0.336 ns and
-  lost 0.041 ns in rerouting, and round 2 repaired only to +0.305 ns and lost 0.041 ns again. A third
-  round, or a repair aimed at the failing paths on the routed database, is the next step.
+  lost 0.041 ns in rerouting, and round 2 repaired only to +0.305 ns and lost 0.041 ns again. The miss is
+  one endpoint, `u_ratio/pair_low[24]` (+0.26 ns; the next is +0.41 ns), so a scripted repair of that
+  path on the routed database is the next step.
 - The write sweep sees every mix of two leveling settings but one: an update that took the old lowest
   trim with the new highest would give the same word as the old setting at a step of -1
   (`runs/leveling-writes.rst`).

@@ -14,8 +14,9 @@ as before (`runs/r19-relayout.rst`). At this commit r19 has built its final data
 kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two rounds. That meets timing, but
 not the +0.3 ns of setup that the plan keeps for the kit update, and the miss stands in `signoff/pending`.
 On this database the views check passed (largest difference 7.4 ps at ss) and `scripts/cap_margin.py`
-read +0.264 ns with the kit's rules. A sign-off run was started on it (rebuilt, design, size, bench,
-structure, coverage, equiv, crossings and antenna had passed when this was written), but it has not
+read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3 capacitance raised (MARGIN FAIL). A
+sign-off run was started on it (rebuilt, design, size, bench,
+structure, coverage, equiv, crossings, antenna and grid had passed when this was written), but it has not
 finished, and the kit-update ECO is not built, so neither configuration of the current RTL is signed off.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
@@ -40,7 +41,7 @@ figures so far, each with the run or commit that made it.
 | About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count; signoff size passed (r19 at 0545071) | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
 | Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
 | Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns with the kit's rules (`scripts/cap_margin.py`, r19 at 0545071); the raised case had not finished | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns with the kit's rules, +0.128 ns with the capacitance raised (`scripts/cap_margin.py`, MARGIN FAIL, r19 at 0545071) | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
 | Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
 | Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
 | Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |

@@ -134,9 +134,8 @@ the kit's rules; with met1 to met3 capacitance raised by 12% it read +0.128 ns (
    u_front_end/u_nco/table_addr[1]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)  15.69  15.28  0.41 (MET)
    u_ratio/multiplier_x[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)         15.74  15.27  0.47 (MET)
 
-so a repair of that one path on the routed database, as a scripted stage, is the next step. ``make frozen_checks`` was started at 22:24 and had passed rebuilt, design, size, bench,
-structure, coverage, equiv, crossings, antenna and grid by 22:43, and was cut off with the working
-session; the rest of that run, and the
-kit-update ECO, did not run.
+so a repair of that one path on the routed database, as a scripted stage, is the next step. ``make frozen_checks`` was started at 22:24 and had passed rebuilt, design, size, bench, structure,
+coverage, equiv, crossings, antenna and grid by 22:43. The rest of that run had not finished when this was
+written, and the kit-update ECO was not started.
 
 .. image:: r19-final.png

@@ -117,25 +117,30 @@ with exit 0 at 22:17 (closure stage 76 minutes)::
 
 The final database meets timing, but its setup slack at ss is 36 ps short of the +0.3 ns that the plan
 keeps for the kit update, and that miss stands in ``signoff/pending`` under the key ``margin``. Both
-rounds lost 0.041 ns in rerouting, and round 2's repair gained only 0.010 ns, so a third round of the
-same kind is not expected to reach +0.3 ns. The failing paths have not been read yet. On this database ``make views`` and ``make views_check`` passed (750 arcs per corner,
-largest differences 7.4, 6.3 and 4.7 ps at ss, tt and ff), and the new Liberty abstracts were committed
-(0545071; the LEF abstract is unchanged). ``scripts/cap_margin.py`` read ``worst setup slack 0.264`` with
-the kit's rules; with met1 to met3 capacitance raised by 12% it read +0.128 ns (0.136 ns lost; release 1.2:
-+0.077 ns), and it failed on the first::
+rounds lost 0.041 ns in rerouting, and round 2's repair gained only 0.010 ns.
+
+Checks on the final database
+----------------------------
+
+``make views`` and ``make views_check`` passed (750 arcs per corner, largest differences 7.4, 6.3 and
+4.7 ps at ss, tt and ff), and the new Liberty abstracts were committed (0545071; the LEF abstract is
+unchanged). ``scripts/cap_margin.py`` read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3
+capacitance raised by 12% (0.136 ns lost; release 1.2: +0.077 ns), and failed on the first::
 
    kit, max                         0.264       0.000
    met1-met3 cap x 1.12             0.128       0.000
    FAIL  slack with the kit's rules 0.264 ns is under the 0.3 ns margin
    MARGIN FAIL
- The miss is one endpoint: the next worst lie 0.15 ns higher::
+
+The miss is one endpoint, and the next worst lie 0.15 ns higher::
 
    u_ratio/pair_low[24]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)          15.31  15.05  0.26 (MET)
    u_front_end/u_nco/table_addr[1]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)  15.69  15.28  0.41 (MET)
    u_ratio/multiplier_x[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)         15.74  15.27  0.47 (MET)
 
-so a repair of that one path on the routed database, as a scripted stage, is the next step. ``make frozen_checks`` was started at 22:24 and had passed rebuilt, design, size, bench, structure,
-coverage, equiv, crossings, antenna and grid by 22:43. The rest of that run had not finished when this was
-written, and the kit-update ECO was not started.
+A scripted repair of that one path on the routed database is the next step. ``make frozen_checks`` was
+started at 22:24 and had passed rebuilt, design, size, bench, structure, coverage, equiv, crossings,
+antenna and grid by 22:43. The rest of that run had not finished when this was written, and the
+kit-update ECO was not started.
 
 .. image:: r19-final.png

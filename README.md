@@ -10,14 +10,14 @@ and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with 
 The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
-as before (`runs/r19-relayout.rst`). At this commit r19 has built its final database and GDS. The closure stage's own timing, extracted with the
-kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two rounds. That meets timing, but
-not the +0.3 ns of setup that the plan keeps for the kit update, and the miss stands in `signoff/pending`.
-On this database the views check passed (largest difference 7.4 ps at ss) and `scripts/cap_margin.py`
-read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3 capacitance raised (MARGIN FAIL). A
-sign-off run was started on it (rebuilt, design, size, bench,
-structure, coverage, equiv, crossings, antenna and grid had passed when this was written), but it has not
-finished, and the kit-update ECO is not built, so neither configuration of the current RTL is signed off.
+as before (`runs/r19-relayout.rst`). r19 has built its final database and GDS. The closure stage's own
+timing, extracted with the kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two
+rounds. That meets timing, but not the +0.3 ns of setup that the plan keeps for the kit update, and the miss
+stands in `signoff/pending`. On this database the views check passed (largest difference 7.4 ps at ss) and
+`scripts/cap_margin.py` read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3 capacitance
+raised (MARGIN FAIL). A sign-off run was started on it (rebuilt, design, size, bench, structure, coverage,
+equiv, crossings, antenna and grid had passed when this was written), but it has not finished, and the kit-
+update ECO is not built, so neither configuration of the current RTL is signed off.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design

@@ -140,7 +140,7 @@ The miss is one endpoint, and the next worst lie 0.15 ns higher::
 
 A scripted repair of that one path on the routed database is the next step. ``make frozen_checks`` was
 started at 22:24 and had passed rebuilt, design, size, bench, structure, coverage, equiv, crossings,
-antenna and grid by 22:43, and placement, parasitics, electrical, slack (45 of 45 items), corners and macros
+antenna and grid by 22:43, and gatesim, power, placement, parasitics, electrical, slack (45 of 45 items), corners and macros
 by 22:52. The rest of that run had not finished when this was written, and the
 kit-update ECO was not started.
 

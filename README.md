@@ -15,9 +15,10 @@ timing, extracted with the kit's rules, gives setup +0.264 ns at ss and hold +0.
 rounds. That meets timing, but not the +0.3 ns of setup that the plan keeps for the kit update, and the miss
 stands in `signoff/pending`. On this database the views check passed (largest difference 7.4 ps at ss) and
 `scripts/cap_margin.py` read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3 capacitance
-raised (MARGIN FAIL). A sign-off run was started on it (by 22:52 rebuilt, design, size, bench, structure, coverage, equiv, crossings, antenna, grid, placement,
-parasitics, electrical, slack, corners and macros had passed), but it has not finished, and the
-kit-update ECO is not built, so neither configuration of the current RTL is signed off.
+raised (MARGIN FAIL). A sign-off run was started on it (by 22:52 rebuilt, design, size, bench, structure,
+coverage, equiv, crossings, antenna, grid, gatesim, power, placement, parasitics, electrical, slack, corners
+and macros had passed), but it has not finished, and the kit-update ECO is not built, so neither
+configuration of the current RTL is signed off.
 
 The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
 75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design

@@ -41,7 +41,7 @@ endef
 # Print the config sections that a stage reads; a section starts at a comment without a period
 config_sections = awk '/^\# [^.]*$$/{section = $$0} section ~ /^\# ($(1))/' flow/config.mk;
 
-.PHONY: all kit synth floorplan place global_place cts global_route route final check early ci signoff frozen_signoff frozen_checks eco_signoff eco_checks step clean FORCE
+.PHONY: all kit synth floorplan place global_place cts global_route route closure final check early ci signoff frozen_signoff frozen_checks eco_signoff eco_checks step clean FORCE
 all: final views
 
 # Run-time copies of the SRAM views
@@ -200,13 +200,11 @@ CLOSURE_ARGS = ECO_START=$(BUILD_DIR)/route.odb ECO_SDC=$(PROJECT_ROOT)/constrai
 # rerouted net and stopped on its RESET_B pin without an access point (DRT-1231), as in r09.
 CLOSURE_REROUTE_NETS ?= net25885
 
-$(STAMPS)/final.sum: $(STAMPS)/grt.sum FORCE
+$(STAMPS)/closure.sum: $(STAMPS)/grt.sum FORCE
 	$(call hash_inputs,$(STAMPS)/grt.sum $(PLATFORM_LYT) $(CLOSURE_SCRIPTS) $(FLOW_SDC),echo "$(LYT_EDIT)" "$(CLOSURE_ARGS)"; $(call config_sections,Finishing))
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
-	@echo "Closing and finishing in $(BUILD_DIR)"
-	sed "$(LYT_EDIT)" $(PLATFORM_LYT) > $(KIT_DIR)/sky130hd.lyt
-	grep -q "met5.FILL : 59/28" $(KIT_DIR)/sky130hd.lyt
+$(STAMPS)/closure.done: $(STAMPS)/closure.sum $(STAMPS)/route.done
+	@echo "Closing in $(BUILD_DIR)"
 	$(ORFS) clean_finish
 	rm -f $(RESULTS)/eco_*
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_closure_extract $(CLOSURE_ARGS)
@@ -219,6 +217,31 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_closure2 \
 	    $(CLOSURE_ARGS) ECO_START=$(BUILD_DIR)/closure_round1.odb ECO_SECOND_ROUND=1; \
 	fi
+	cp $(RESULTS)/6_1_fill.odb $(BUILD_DIR)/closure.odb
+	touch $@
+
+closure: $(STAMPS)/closure.done
+
+# Useful skew, then the final database, netlist and GDS. The useful-skew stage delays the clock of each
+# register that captures an endpoint which the closure left under its setup margin at ss, where the
+# register's other paths leave room (flow/tcl/useful_skew.tcl), and reroutes the nets that it touches.
+# Its buffer is clkbuf_2, since the kit update withdraws clkbuf_1.
+SKEW_ARGS = SKEW_START=$(BUILD_DIR)/closure.odb ECO_START=$(BUILD_DIR)/closure.odb SKEW_MARGIN=0.35 \
+  SKEW_CELL=sky130_fd_sc_hd__clkbuf_2 HOLD_SLACK_MARGIN=0.05 ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+  ECO_REROUTE_NETS='$(CLOSURE_REROUTE_NETS)' ECO_RULES_SLOW=$(OPENLANE_RULES).max.calibre \
+  ECO_RULES_FAST=$(OPENLANE_RULES).min.calibre
+SKEW_SCRIPTS = $(addprefix flow/tcl/,useful_skew.tcl eco_extract.tcl eco_cells.tcl global_route_setup.tcl padding.tcl)
+
+$(STAMPS)/final.sum: $(STAMPS)/closure.sum FORCE
+	$(call hash_inputs,$(STAMPS)/closure.sum $(SKEW_SCRIPTS),echo "$(SKEW_ARGS)";)
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/closure.done
+	@echo "Useful skew and finishing in $(BUILD_DIR)"
+	sed "$(LYT_EDIT)" $(PLATFORM_LYT) > $(KIT_DIR)/sky130hd.lyt
+	grep -q "met5.FILL : 59/28" $(KIT_DIR)/sky130hd.lyt
+	rm -f $(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/skew_* $(REPORTS)/6_*.rpt $(LOGS)/6_0_skew* $(LOGS)/6_1_* $(LOGS)/6_report*
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_skew_extract $(SKEW_ARGS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/useful_skew.tcl RUN_LOG_NAME_STEM=6_0_skew $(SKEW_ARGS)
 	$(ORFS) do-6_final.sdc do-6_report do-gds KLAYOUT_TECH_FILE=$(KIT_DIR)/sky130hd.lyt
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds

@@ -3,7 +3,8 @@
 # The frozen design with the installed kit. The eco_ targets below run the same targets on the ECO's
 # database with the kit update's Liberty and extraction rules, into folders of its own. Set VIEW_DONE
 # (ECO_VIEW_DONE for the ECO) empty to take a database made elsewhere as it stands, since its stamp
-# would otherwise run the flow or the ECO again.
+# would otherwise run the flow or the ECO again. The views also follow the database and GDS files
+# themselves, so that with VIEW_DONE empty a newer database still replaces views of an older one.
 VIEW_BUILD_DIR = $(BUILD_DIR)
 VIEW_DONE = $(STAMPS)/final.done
 VIEW_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -46,18 +47,18 @@ views: $(VIEW_DONE) $(VIEW_FILES)
 	@echo "Views of $(VIEW_ODB) in $(VIEWS_DIR):"
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES))
 
-$(VIEWS_DIR)/if_detector.gds: $(VIEW_DONE)
+$(VIEWS_DIR)/if_detector.gds: $(VIEW_DONE) $(VIEW_GDS)
 	@echo "Copying the GDS"
 	@mkdir -p $(@D)
 	@test -s $(VIEW_GDS) || { echo "views: input $(VIEW_GDS) is missing or empty"; exit 1; }
 	@cp $(VIEW_GDS) $@
 
-$(LAYOUT_VIEWS) &: $(VIEW_DONE) $(VIEW_SCRIPTS)/views_layout.tcl
+$(LAYOUT_VIEWS) &: $(VIEW_DONE) $(VIEW_ODB) $(VIEW_SCRIPTS)/views_layout.tcl
 	@echo "Writing the abstract and the netlists, log $(VIEW_LOGS)/views_layout.log"
 	$(call run_views,layout,views_layout.tcl,$(VIEW_ODB),$(LAYOUT_VIEWS))
 	@sed -i '1i # $(VIEW_ORIGIN)' $(VIEWS_DIR)/if_detector.lef
 
-$(VIEWS_DIR)/if_detector_%.spef: $(VIEW_DONE) $(VIEW_SCRIPTS)/views_extract.tcl
+$(VIEWS_DIR)/if_detector_%.spef: $(VIEW_DONE) $(VIEW_ODB) $(VIEW_SCRIPTS)/views_extract.tcl
 	@echo "Extracting the $* parasitics with $(RCX_$*), log $(VIEW_LOGS)/views_spef_$*.log"
 	$(if $(RCX_$*),,$(error No extraction rules for corner $*))
 	$(call run_views,spef_$*,views_extract.tcl,$(VIEW_ODB) $(RCX_$*),$@,CORNER=$* RC_RULES=$(RCX_$*))

@@ -454,6 +454,14 @@ to the next drive. Where its result still misses setup or hold, a second round
 runs on it. On run r10 one round took setup at ss from -0.243 to +0.047 ns by its own extraction, with 21
 cells resized and 73 added.
 
+A useful-skew stage follows the closure. Where the closure leaves a register's endpoint under +0.35 ns at
+ss, the stage puts one ``clkbuf_2`` at that register's clock pin, which delays its clock edge, and keeps
+it only where the endpoint gains, the paths that the register launches keep +0.35 ns at ss, the paths that
+it captures keep +0.05 ns of hold at ss and ff, and its clock pin stays under the closure's 0.22 ns of
+clock slew at ss. It then reroutes the nets that a kept buffer touches. The stage serves an endpoint that
+no size or buffer on its data path mends, such as the end of a carry chain of ``maj3`` cells into a scan
+flop with an enable, whose setup time is 0.93 ns at ss.
+
 The kit-update ECO may change or add under 8% of the instances beyond the replacements of withdrawn cells.
 The 8% are counted over the frozen database's placed standard cells, fill, decap and well taps left out
 (89,867 on run r11b), and a change is a resized, added, moved or removed cell; the split of an ``a222oi``

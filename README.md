@@ -109,8 +109,9 @@ block globally in `build/ci`, then runs `signoff run --early` on that database a
 (commit 9ec88f0, beside a 12-thread flow run).
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about an
-hour at 8 threads), `make cts`, `make global_route`, `make route`, `make final` (the closure stage on the
-routed database, then the final database, netlist and GDS), `make views` (GDS, abstract LEF, netlists, SPEF
+hour at 8 threads), `make cts`, `make global_route`, `make route`, `make closure` (the closure stage on the
+routed database), `make final` (the useful-skew stage on the closure's result, then the final database,
+netlist and GDS), `make views` (GDS, abstract LEF, netlists, SPEF
 and Liberty by corner, SDC by mode, in `build/if_detector/views`), `make views_check` (each Liberty
 abstract's port timing against the block's own), `make views_export` (the LEF and Liberty abstracts into
 `views/`), `make eco` (the kit-update ECO on the final database, in `build/if_detector_eco`), `make
@@ -128,7 +129,10 @@ from it, buffers SRAM outputs still over their capacitance limit, repairs slew, 
 slew limit or buffers their far loads halfway, legalizes only new and resized cells, reroutes the changed
 nets, repairs antennas and fills; a second round runs where the first still misses setup or hold or leaves
 a standard-cell pin over the slew limit. On r12e its setup figure came within 1 ps of sign-off's
-(`runs/r12e-closed.rst`).
+(`runs/r12e-closed.rst`). The useful-skew stage (`flow/tcl/useful_skew.tcl`) then gives each register that
+captures an endpoint still under +0.35 ns at ss one `clkbuf_2` at its clock pin, kept only where the
+register's launch paths keep +0.35 ns, its captured paths +0.05 ns of hold and its clock pin the closure's
+clock slew limit, and reroutes the nets that the buffer touches.
 
 `make signoff` builds to GDS from a clean checkout, then runs two parts. The frozen part builds
 the views, runs `signoff run signoff/if_detector.toml` (every group, both modes, with `--record`, or with

@@ -138,10 +138,48 @@ The miss is one endpoint, and the next worst lie 0.15 ns higher::
    u_front_end/u_nco/table_addr[1]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)  15.69  15.28  0.41 (MET)
    u_ratio/multiplier_x[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)         15.74  15.27  0.47 (MET)
 
-A scripted repair of that one path on the routed database is the next step. ``make frozen_checks`` was
-started at 22:24 and had passed rebuilt, design, size, bench, structure, coverage, equiv, crossings,
-antenna and grid by 22:43, and gatesim, power, placement, parasitics, electrical, slack (45 of 45 items), corners and macros
-by 22:52. The rest of that run had not finished when this was written, and the
-kit-update ECO was not started.
+``make frozen_checks`` was started at 22:24 on that database and had passed rebuilt, design, size, bench,
+structure, coverage, equiv, crossings, antenna, grid, gatesim, power, placement, parasitics, electrical,
+slack (45 of 45 items), corners and macros by 22:52. The session ended before the rest had finished, and
+that run was not resumed, since the database was then replaced (below).
+
+The useful-skew stage
+---------------------
+
+The path into ``u_ratio/pair_low[24]`` is the end of the ratio unit's 24-bit carry chain: seven
+``maj3_4`` cells in a row at about 0.7 ns each at ss, into a ``sedfxtp_1`` whose setup time is 0.93 ns.
+Its cells were already at their largest drive, and round 2's repair_timing could only swap pins. The
+paths that the register launches had +0.80 ns, and its captured paths +0.35 ns of hold at ff, so its clock
+edge can come later. A probe on the final database with sign-off's parasitics put one clock buffer at its
+clock pin: ``clkbuf_1`` gave +0.39 ns on the endpoint and ``clkbuf_2`` +0.41 ns, with the launch paths at
++0.65 ns and hold at ff at +0.29 ns for ``clkbuf_2`` (the buffer's nets estimated from placement).
+
+Commit 1f0dc18 makes that a stage of the flow (``flow/tcl/useful_skew.tcl``), after the closure, which
+now has a stamp of its own, so that the stage can run again without the closure. The stage takes every
+register that captures an endpoint under +0.35 ns at ss, puts a ``clkbuf_2`` at its clock pin (the kit
+update withdraws ``clkbuf_1``), and keeps it only where the endpoint gains, the launch paths keep +0.35 ns
+at ss, the captured paths keep +0.05 ns of hold at ss and ff, and the clock pin's slew stays under 0.22 ns
+at ss. It then legalizes the buffer alone, reroutes the nets that it touches and fills again. The
+closure's stamp hashes the same inputs as the final stage's did before, so in r19's folder the closure
+stamp was written from the old final stamp, with the round-2 database as the closure's result, and
+``make final NUM_CORES=8`` ran only the new stage and the report and GDS steps, from 23:40 to 00:28.
+
+One register was under the margin, and its buffer was kept::
+
+   u_ratio/pair_low\[24\]$_DFFE_PP_, buffer u_ratio_pair_low_24___DFFE_PP__skew35486: setup 0.264 to 0.404 ns,
+     launch 0.798 to 0.65, hold 0.353 to 0.291, clock slew 0.041
+   Rerouting 3 nets: u_ratio_pair_low_24___DFFE_PP__skewnet35485, clknet_leaf_737_core_clk_regs, net25885
+
+The detailed router left no violation; one antenna violation after the first pass took one diode and a
+second pass. By the stage's own extraction with the kit's rules::
+
+   worst slack (ns)         setup slow  hold slow setup fast  hold fast
+   start                         0.264      0.323      3.039      0.062
+   with the buffers              0.404      0.323      3.039      0.062
+   rerouted                      0.406      0.322      3.037      0.062
+
+With ``VIEW_DONE`` empty, as the sign-off targets run them, ``make views`` first kept the views of the
+old database, since they depended on the final stamp only. They now follow the database and GDS files too
+(5f435f3), and the new Liberty abstracts were committed (c23d2ea; the LEF abstract is unchanged).
 
 .. image:: r19-final.png

@@ -39,6 +39,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
 
+# Registers that synthesis removes. u_ring_if.response_last has no reset, every load writes 1 or 5, and
+# the node reaches its send state only after a load, so synthesis folds bits 0 and 1 into constants.
+# Synthesis also removes nine bits of the ratio unit's partial-product registers. On r19 the rtl check
+# found no partner for response_last[0], partial[0][20] and partial[1][19] (Yosys's names), and failed on
+# the 17 registers that they feed; with this entry every compare point but one was proved.
+[[retimed]]
+registers = ["u_ring_if.response_last", "u_ratio.partial"]
+reason = "synthesis folds u_ring_if.response_last[0] and [1], which no reset sets and every load sets to 1 and 0, into constants, and removes nine bits of the ratio unit's partial-product registers"
+
 # Crossings of the ring bridge and the resets (plan, Clocks, resets and modes)
 [[crossing]]
 scheme = "synchroniser"

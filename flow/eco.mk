@@ -52,12 +52,11 @@ ECO_SCRIPTS = $(addprefix flow/tcl/,eco.tcl eco_cells.tcl clock_trunk_split.tcl 
 
 .PHONY: eco
 
-$(ECO_STAMPS)/eco.sum: $(STAMPS)/final.sum FORCE
+$(ECO_STAMPS)/eco_rounds.sum: $(STAMPS)/final.sum FORCE
 	$(call hash_inputs,$(STAMPS)/final.sum $(ECO_SCRIPTS),echo '$(ECO_FREE_DESIGN_REPAIR) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_LIMIT_PCT) $(ECO_REROUTE_NETS) $(ECO_TIMING_ARGS)';)
 
-# Write the updated views, extract the frozen wiring with them, run the ECO, then the flow's own
-# report and GDS steps on the database that the ECO leaves
-$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
+# Write the updated views, extract the frozen wiring with them and run the ECO's rounds
+$(ECO_STAMPS)/eco_rounds.done: $(ECO_STAMPS)/eco_rounds.sum $(STAMPS)/final.done
 	@echo "Writing the kit update into $(ECO_KIT)"
 	rm -rf $(ECO_KIT)
 	$(PYTHON) scripts/kit_update.py --out $(ECO_KIT)
@@ -96,6 +95,23 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(STAMPS)/final.done
 	    ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) ECO_FREE_DESIGN_REPAIR=$(ECO_FREE_DESIGN_REPAIR) ECO_REROUTE_NETS= ECO_TIMING_ARGS='$(ECO_TIMING_ARGS)' $(ECO_RULES) \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN); \
 	fi
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/eco_rounds.odb
+	touch $@
+
+# Repeaters on the nets that the rounds leave with a standard-cell pin over the slew limit
+# (flow/tcl/eco_repeaters.tcl), then the flow's own report and GDS steps
+REPEATER_SCRIPTS = $(addprefix flow/tcl/,eco_repeaters.tcl eco_extract.tcl eco_cells.tcl global_route_setup.tcl padding.tcl)
+REPEATER_ARGS = REPEATER_START=$(ECO_DIR)/eco_rounds.odb ECO_START=$(ECO_DIR)/eco_rounds.odb \
+  ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc $(ECO_RULES)
+
+$(ECO_STAMPS)/eco.sum: $(ECO_STAMPS)/eco_rounds.sum FORCE
+	$(call hash_inputs,$(ECO_STAMPS)/eco_rounds.sum $(REPEATER_SCRIPTS),echo '$(REPEATER_ARGS)';)
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum $(ECO_STAMPS)/eco_rounds.done
+	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/repeater_* $(ECO_DIR)/final.odb \
+	  $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=repeater_extract $(REPEATER_ARGS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tcl/eco_repeaters.tcl RUN_LOG_NAME_STEM=repeaters $(REPEATER_ARGS)
 	@echo "Writing the final database, netlist and GDS of the ECO"
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final.odb

@@ -1,18 +1,18 @@
 name,figure,value
 if_detector,bench_output_cycles,64
-if_detector,cell_area_um2,953014
+if_detector,cell_area_um2,952858
 if_detector,core_area_um2,7.02662e+06
 if_detector,die_area_um2,7.14522e+06
-if_detector,excepted_endpoints,2404
+if_detector,excepted_endpoints,2394
 if_detector,exceptions,12
-if_detector,hold_slack_ns,0.062109
+if_detector,hold_slack_ns,0.061815
 if_detector,max_delays_ns,52.5
 if_detector,period_ns,12.5
-if_detector,power_mw,183.231
-if_detector,setup_slack_ns,0.352005
-if_detector,synth_cells,73807
-if_detector,timed_endpoints,57831
-if_detector,wire_length_um,3.89645e+06
+if_detector,power_mw,183.546
+if_detector,setup_slack_ns,0.405111
+if_detector,synth_cells,73497
+if_detector,timed_endpoints,58114
+if_detector,wire_length_um,3.90437e+06
 if_detector_eco,bench_output_cycles,64
 if_detector_eco,cell_area_um2,982650
 if_detector_eco,core_area_um2,7.02662e+06

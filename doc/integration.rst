@@ -13,16 +13,13 @@ To write the views of a database that the flow did not make in its build folder,
 for the ECO) to a folder that holds it, and set ``VIEW_DONE`` (``ECO_VIEW_DONE``) empty. Otherwise make
 checks the flow's stamps first, and may run the flow or the ECO again.
 
-The views in ``views/`` come from run rel6 (release 1.2), on the final database of the closure stage that
-trims port 1 of the NCO table as well, copied as ``make views_export`` copies them; run rel8's sign-off
-compared them with the ones it had just built (rebuilt) and met every group of the sign-off command
-(``runs/r17-release.rst``). Against release 1.1's (run r12e), about 1,700 values of each Liberty view moved,
-all by under 1% but ``res_ready``'s setup constraint (-0.443 against -0.399 ns at ss) and three small
-values of ``res_data[46]`` (under 1 ps); the LEF abstract is unchanged. Figures on this page that name no other run are from run r10 and will change
-with the next database; the ports, pins and abstract are those of r12, whose abstract later runs left as it
-was. The kit-update ECO's views in ``views/kit_update/`` come from the ECO eco8 of run rel6, on that final
-database, and rel8's ECO sign-off passed with them (``doc/kit_update.rst``); ``make eco_views`` writes the
-ECO's (Kit-update views, below).
+The views in ``views/`` come from run r19, on the final database of the useful-skew stage (1f0dc18),
+copied as ``make views_export`` copies them (c23d2ea); r19's sign-off compared them with the ones it had
+just built (rebuilt) and passed (``runs/r19-relayout.rst``). The LEF abstract is unchanged from release 1.2's.
+Figures on this page that name no other run are from run r10 and will change with the next database; the
+ports, pins and abstract are those of r12, whose abstract later runs left as it was. The kit-update ECO's
+views in ``views/kit_update/`` come from r19's ECO on that final database (``doc/kit_update.rst``);
+``make eco_views`` writes the ECO's (Kit-update views, below).
 
 Pins and edges
 --------------
@@ -239,7 +236,12 @@ off.
      - tt
      - ff
      - Result
-   * - rel6, in ``views/`` (checked in rel8)
+   * - r19, in ``views/`` (checked in r19)
+     - -7.4
+     - -6.3
+     - -4.7
+     - Pass
+   * - rel6 (release 1.2, checked in rel8)
      - -6.6
      - -5.2
      - -4.3
@@ -259,7 +261,12 @@ off.
      - -4.8
      - -4.2
      - Pass
-   * - rel6 ECO (eco8), in ``views/kit_update/`` (checked in rel8)
+   * - r19 ECO, in ``views/kit_update/`` (checked in r19)
+     - -5.3
+     - -5.4
+     - -4.4
+     - Pass
+   * - rel6 ECO (eco8, release 1.2, checked in rel8)
      - -7.4
      - -4.6
      - -4.0
@@ -366,7 +373,7 @@ What the views were checked against
      - ``make views_check`` and ``make eco_views_check``: each port's setup, hold, clock-to-output and clock
        tree value against the block's own timing without derates, from the routed database with that
        corner's parasitics and the ``func`` constraints, with a tolerance of 20 ps
-     - Pass on rel6 (``views/``), r12e, r12, r11, the rel6 ECO (``views/kit_update/``), the r14 and r12e ECOs and the r11
+     - Pass on r19 (``views/``), rel6, r12e, r12, r11, r19's ECO (``views/kit_update/``, checked in r19), the rel6, r14 and r12e ECOs and the r11
        ECO. The r10 views failed, by the output load counted
        twice
    * - Liberty, each corner

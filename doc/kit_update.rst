@@ -12,7 +12,9 @@ splits each ``a222oi_1``, which has no twin, into an ``a22o_1`` and an ``a21oi_2
 capacitance, setup and hold on the frozen wiring extracted with the updated rules, in the same steps as the
 closure stage, legalizes only new and resized cells, reroutes the nets whose pins changed or moved, repairs
 antennas and fills. A second round runs on the result where it still misses setup or hold or leaves a pin
-over its slew or capacitance limit, and a third on the second's. Changes are counted over the frozen
+over its slew or capacitance limit, and a third on the second's. A repeater step then puts one buffer
+(``clkbuf_16`` on a clock net) halfway between the driver and the far loads of each net that still has a
+standard-cell pin over the slew limit, and reroutes those nets. Changes are counted over the frozen
 database's placed standard cells without fill, decap and taps, and must stay under 8% beyond the
 replacements. ``make eco_signoff`` builds the ECO on a built frozen design, signs it off with
 ``signoff/if_detector_eco.toml`` and runs the ECO's own checks, and ``make signoff`` runs it beside the
@@ -21,11 +23,11 @@ frozen design's sign-off.
 Timing before and after
 -----------------------
 
-The figures come from release 1.2's runs (``runs/r17-release.rst``): the frozen final database of rel6
-(commit 5e75132, 8 threads) and the ECO built on it in rel6, eco8, both signed off in rel8 (commit 2ee9e3f).
-"Frozen" is rel8's sign-off of the frozen design with the installed kit. "Updated kit, no repair" is the
-ECO's own timing of the frozen wiring with the withdrawn cells swapped, extracted with the updated rules, in
-mode ``func`` only. "After the ECO" is rel8's sign-off of eco8.
+The figures come from run r19 (``runs/r19-relayout.rst``): the frozen final database after the useful-skew
+stage (1f0dc18, 8 threads) and the ECO built on it (8 threads). "Frozen" is r19's sign-off of the frozen
+design with the installed kit. "Updated kit, no repair" is the ECO's own timing of the frozen wiring with
+the withdrawn cells swapped, extracted with the updated rules, in mode ``func`` only. "After the ECO" is
+r19's sign-off of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -35,44 +37,51 @@ mode ``func`` only. "After the ECO" is rel8's sign-off of eco8.
      - Updated kit, no repair
      - After the ECO
    * - func, setup at ss / tt / ff
-     - +0.352 / +2.626 / +3.119
-     - +0.070 / not timed / +3.141
-     - +0.252 / +2.679 / +3.157
+     - +0.405 / +2.459 / +3.003
+     - +0.145 / not timed / +3.099
+     - +0.339 / +2.526 / +3.049
    * - func, hold at ss / tt / ff
-     - +0.374 / +0.153 / +0.062
-     - +0.350 / not timed / +0.067
-     - +0.338 / +0.147 / +0.062
+     - +0.323 / +0.146 / +0.062
+     - +0.291 / not timed / +0.057
+     - +0.200 / +0.035 / +0.011
    * - shift, setup at ss / tt / ff
-     - +17.270 / +18.195 / +18.536
+     - +18.672 / +18.929 / +19.005
      - not timed
-     - +17.251 / +18.184 / +18.527
+     - +18.697 / +18.942 / +19.012
    * - shift, hold at ss / tt / ff
-     - +0.374 / +0.153 / +0.062
+     - +0.323 / +0.146 / +0.062
      - not timed
-     - +0.338 / +0.147 / +0.062
+     - +0.200 / +0.035 / +0.011
    * - Worst slew at ss (limit 0.75 ns)
-     - 0.645 ns, an SRAM address pin
-     - not counted (eco7: 13 pins over)
-     - 0.375 ns, the same pin
-   * - Worst capacitance (limit 27.56 fF at an SRAM output)
-     - 26.8 fF at ss
-     - not counted (eco7: 1 pin over)
-     - 8.5 fF at tt
+     - 0.308 ns, an SRAM address pin
+     - 29 pins over, by the ECO's own count
+     - no pin over (signoff electrical)
+   * - Worst capacitance at an SRAM output (limit 27.56 fF)
+     - 8.6 fF at tt
+     - none over, by the ECO's own count
+     - no pin over (signoff electrical)
    * - Hold-buffer area, share of cell area
-     - 0.80%
+     - 0.83%
      - not measured
-     - 0.87%
+     - 0.91%
 
-eco8's own log gives its slack before repair but no count of slew and capacitance misses there; the
-counts in brackets are eco7's, on release 1.1's frozen database (run r14).
+The update costs 0.26 ns of setup at ss before repair, as the setup margin kept for the update foresaw
+(+0.131 ns with met1 to met3 raised by 12%). Round 1 took setup to +0.359 ns before routing and lost 0.077
+ns on the 20,974 rerouted nets (+0.282 ns), with 22 standard-cell pins over the slew limit by its own count.
+Round 2 (113 nets) left +0.340 ns and 6 pins, and round 3 (13 nets) +0.340 ns and 5 pins, on two nets of
+about 0.32 pF each: a clock twin of round 3's clock split 930 um from the clock repeater of FIR b2's
+MAC gate (0.85 ns), and a halfway buffer 540 um from the next long-wire buffer (0.95 ns). The rounds size
+drivers, put a buffer halfway to the far loads of a driver at its largest size, and give a clock driver
+twins beside it, and none of these shortens a clock wire. The repeater step after the rounds
+(``flow/tcl/eco_repeaters.tcl``) puts one repeater halfway on each net with a standard-cell pin over the
+limit: on r19 a ``buf_16`` on the halfway buffer's net and a ``clkbuf_16`` on the clock
+twin's. Rerouted, no standard-cell pin was left over the limit, but the clock repeater delays FIR b2's MAC
+registers: hold at ff fell from +0.057 to +0.011 ns by the ECO's own timing, and sign-off's clocks group
+failed on port skew, with ``u_front_end/u_fir_b2/tap_operand[13]`` clocked 0.588 ns after the mean of the
+port registers at ss, against 0.5 ns (``signoff/pending``). The ECO is therefore not signed off.
 
-The update costs 0.28 ns of setup at ss before repair, as the setup margin kept for the update
-foresaw (+0.077 ns with met1 to met3 raised by 12%, rel8). Round 1 buffered the one SRAM output over its
-capacitance limit (FIR b2's history ``dout0[28]``) at its pin, and moved the four ring clock pins of
-``clkbuf_4_6__f_ring_clk`` over 0.22 ns onto a repeater. No clock net came over the slew limit, so none was
-split. Round 1 lost 0.255 ns of its repaired slack (+0.346 to +0.091 ns) on the 21,205 rerouted nets and
-left 50 pins over the slew limit by its own count. Round 2 (164 nets) took setup back to +0.249 ns with 4
-pins over, and round 3 (13 nets) to +0.254 ns with none; sign-off read +0.252 ns.
+Release 1.2's ECO, eco8 on rel6's frozen database, had setup +0.252 ns at ss and hold +0.062 ns at ff by
+sign-off, after three rounds that left no pin over the slew limit.
 
 Changed instances
 -----------------
@@ -80,45 +89,47 @@ Changed instances
 .. list-table::
    :header-rows: 1
 
-   * - Change in eco8
+   * - Change in r19's ECO
      - Instances
-   * - Replaced, drive-1 AOI and OAI by drive 2 (17 cell types; one ``a31oi_1`` by ``a31oi_4``)
-     - 3,970
+   * - Replaced, drive-1 AOI and OAI by drive 2 (18 cell types)
+     - 3,914
    * - Replaced, ``a222oi_1`` split into ``a21oi_2`` and an added ``a22o_1``
-     - 541
-   * - Replaced, ``clkbuf_1`` (470) and ``clkinv_1`` (185) by drive 2
-     - 655
+     - 538
+   * - Replaced, ``clkbuf_1`` (454) and ``clkinv_1`` (184) by drive 2
+     - 638
    * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns)
-     - 753
-   * - Resized by repair and the slew and clock steps
-     - 92
-   * - Added: 8 buffers (``buf_4`` to ``bufbuf_16``) by repair, the halfway step and the SRAM output step, one ``clkbuf_8`` repeater, 25 diodes
-     - 34
-   * - Moved or removed
-     - 0
-   * - Changed or added beyond the replacements, over 89,775 placed standard cells
-     - 126, 0.14% (limit 8%)
-   * - Nets rerouted in rounds 1, 2 and 3, against 87,842 signal nets
-     - 21,205 (24%), 164 and 13
+     - 779
+   * - Resized by repair and the slew and clock steps, rounds 1 to 3
+     - 65
+   * - Added by rounds 1 to 3: buffers, repeaters, twins and diodes
+     - 42
+   * - Added by the repeater step: one ``buf_16``, one ``clkbuf_16``, and the diodes of its antenna round
+     - 3
+   * - Changed or added beyond the replacements (``make own_eco_changes``)
+     - 110 of 89,311 placed standard cells, 0.12% (limit 8%)
+   * - Nets rerouted in rounds 1, 2 and 3 and the repeater step, against about 88,000 signal nets
+     - 20,974 (24%), 113, 13 and 4
+
+Release 1.2's ECO (eco8) replaced 5,919 instances and changed 126 beyond them (0.14%).
 
 Sign-off and checks
 -------------------
 
-In run rel8, ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ee9e3f signed eco8 off with signoff's
-release bars::
+r19's ECO was signed off with ``signoff/if_detector_eco.toml`` at commit 232bc75 (``make eco_checks``), with
+its views committed as built. The clocks group failed on the port skew above; of the other groups, rebuilt, design, size, bench, structure, coverage, mutants, equiv, rtl (with the
+``[[retimed]]`` entry), crossings, antenna, frozen, placement, grid, gatesim, macros, power, ir,
+parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing and lvs passed by 04:31, and
+drc had not ended when this page was written. The ECO's own checks, run from the same make targets while its
+sign-off went on, all passed: no withdrawn instance; 110 instances changed or added beyond the
+replacements, 0.12% (limit 8%); SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers 0.91%;
+scan shift through the frozen chains; four-state simulation; SRAM clock skew on every read port (worst
+-0.172 ns capture and +0.281 ns launch at ss, on the averaging buffers); equivalence with the frozen final
+netlist; and the views against the block (5.3, 5.4 and 4.4 ps at ss, tt and ff). The record is ``runs/r19-relayout.rst``.
 
-   SIGNOFF PASS if_detector_eco: 31 passed; not applicable: lock, levels, faults
-
-DRC, LVS, antennas, the RTL comparison, the frozen ports, pins and outline, clock slew (121 ps at tt), taps
-(13.8 um), 185 mW, IR drop 0.44% and the committed views (rebuilt) passed. The ECO's own checks passed: no
-withdrawn instance, changes, SRAM placement, utilization (50.16% against 50.91%), hold buffers, scan shift
-through the frozen chains, four-state simulation, SRAM clock skew on every read port (worst -0.299 ns at
-ss; the NCO table's port 1 -0.201 to -0.019 ns), equivalence with the frozen final netlist and the views
-against the block. eco8 was built in rel6, whose sign-off of it failed rebuilt on eco7's committed views
-and was stopped there; eco8's views were then committed (dc80d30). rel9, ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty clone at 8625ad9, rebuilt eco8 byte for byte on a frozen database
-that it had rebuilt the same way, and signed it off again with the same figures and all ten own checks
-passing (``runs/r18-clean-clone.rst``).
+In run rel8, ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ee9e3f signed release 1.2's ECO, eco8, off
+with signoff's release bars (``SIGNOFF PASS if_detector_eco: 31 passed``), with clock slew 121 ps at tt,
+taps within 13.8 um, 185 mW, IR drop 0.44%, and every own ECO check passing (``runs/r17-release.rst``,
+``runs/r18-clean-clone.rst``).
 
 Release 1.1's ECO, eco7 (runs r14 and rel3), was the same ECO on release 1.1's frozen database: setup
 +0.267 ns at ss, hold +0.064 ns at ff, 112 instances (0.12%) changed beyond the replacements

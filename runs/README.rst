@@ -395,14 +395,16 @@ parasitics extracted from the final layout.
      - 73,817
      - r18-clean-clone.rst
    * - r19
-     - 75ef4d9 and later
-     - ``make final``, 12 threads to placement and 8 after: final database and GDS, closure in two rounds
-       (slack and hold by the closure stage's extraction; DRC count of the detailed router); not signed off
-     - +0.264
+     - 75ef4d9 to f661b27
+     - ``make final`` (12 threads to placement, 8 after) with the useful-skew stage, then ``make eco`` with
+       its repeater step: SIGNOFF PASS of ``if_detector`` (29 groups) at f661b27, every own check passing;
+       the ECO's sign-off at 232bc75 failed clocks (port skew 0.588 ns against 0.5 at ss) with the other groups
+       read passing
+     - +0.405
      - 0
      - +0.062
      - 0
-     - not yet
+     - 0
      - 694,813
      - 73,507
      - r19-relayout.rst

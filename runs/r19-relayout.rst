@@ -3,7 +3,8 @@ Layout of the changed leveling RTL (r19)
 
 The leveling change of 75ef4d9 (``runs/leveling-writes.rst``) changes the synthesized netlist, so the
 frozen design is laid out again from synthesis. The outline, the SRAM placement and the pins are the
-frozen ones, and no flow script or setting changed.
+frozen ones. No flow script or setting of the stages up to the closure changed; the useful-skew stage after
+the closure and the ECO's repeater step after its rounds were added during the run (below).
 
 The run
 -------
@@ -232,5 +233,70 @@ f661b27 then ran the whole command again on the same database, from 02:02:
 Every figure was the first run's, and ``--record`` wrote them to ``runs/signoff.csv`` (setup +0.405 ns,
 hold +0.062 ns, 183.5 mW, 73,497 synthesized cells, 3,904,369 um of wire). The lock check is not
 applicable in a clone outside the project's own folder; ``signoff lock`` in the project's folder passes.
+
+The kit-update ECO
+------------------
+
+``make eco NUM_CORES=8`` at f6c88be, from 00:30, on the final database of the useful-skew stage, beside the
+frozen sign-off. The rounds took 59, 29 and 27 minutes (20,974, 113 and 13 nets rerouted). By the ECO's own
+timing with the updated rules::
+
+   after swap, no repair           0.145        0.291        3.099        0.057  (setup slow, hold slow, setup fast, hold fast)
+   round 1, after the ECO          0.282        0.301        3.098        0.057   22 standard-cell pins over the slew limit
+   round 2, after the ECO          0.340        0.286        3.080        0.057    6
+   round 3, after the ECO          0.340        0.307        3.079        0.057    5
+   replaced 5869 (and-or cells of splits 538), resized 65, added 42, removed 0: 0.12% of 89321 instances
+
+Round 3 left five pins over 0.75 ns at ss on two nets of about 0.32 pF each: ``wire33481/A`` at 0.95 ns,
+540 um from its driver, a buf_12 that an earlier round had put halfway, and the clock repeater of FIR b2's
+MAC gate with its two antenna diodes at 0.85 ns, 930 um from a clkbuf_8 twin that round 3's clock split had made.
+Sign-off's electrical check would have failed on them. The rounds size drivers, put a buffer halfway to
+the far loads of a driver already at its largest size, and give a clock driver twins beside it; none of
+them shortens a clock wire, and the nets that a round reroutes are judged only by the next round.
+
+A repeater step after the rounds (5785322, ``flow/tcl/eco_repeaters.tcl``) puts one repeater halfway
+between the driver and the far loads of each net with a standard-cell pin over the limit (clkbuf_16 on a
+clock net, buf_16 on others), legalizes the repeaters alone, reroutes their nets and fills again. The
+rounds now have a stamp of their own, which hashes the same inputs as the ECO's did before, so in r19's
+folder it was written from the old ECO stamp with round 3's database as its result, and ``make eco
+NUM_CORES=8`` ran only the new step and the report and GDS steps, from 02:49 to 03:36::
+
+   2 nets with a standard-cell pin over 0.75 ns at ss: wire33482_halfnet35495, clkbuf_1_1_0_core_clk_split0_split0_split0_clock
+   worst slack (ns)         setup slow  hold slow setup fast  hold fast
+   start                         0.340      0.307      3.098      0.057
+   with the repeaters            0.340      0.398      3.098      0.057
+   rerouted                      0.340      0.200      3.098      0.011
+   nets with a standard-cell pin over the slew limit after the step: 0
+
+The clock repeater delays the clock of FIR b2's MAC registers at ff by about 0.05 ns more than the
+placement estimate gave, and hold at ff fell to +0.011 ns, from ``u_history/rdata[26]`` to
+``tap_operand[10]`` in FIR b2. The step repairs no hold.
+
+The ECO's views were written and committed (232bc75; the LEF abstract is unchanged), and ``flock
+build/if_detector/signoff.lock make eco_checks NUM_CORES=8`` ran at 232bc75 from 03:41. The clocks group
+failed::
+
+   FAIL  clocks       15 of 16 items passed, 1609 s
+   fail port_skew/func/ss_100C_1v60/core_clk: 0.5877 ns (at most 0.5), u_front_end/u_fir_b2/tap_operand[13]$_DFF_P_/CLK
+     at 4.863, mean 4.275; 1 of 170 port registers over
+
+That register's clock runs from ``clkbuf_0_core_clk`` through the clock twin
+``clkbuf_1_1_0_core_clk_split0_split0_split0`` (clkbuf_8, 0.58 ns at ss), the new repeater (clkbuf_16,
+0.68 ns, its input at 0.54 ns of slew), FIR b2's clock repeater and MAC gate and three levels of its gated
+tree. In the frozen design it was the worst port register already, 0.306 ns after the mean. By the ECO's
+own timing at ss its clock pin is reached at 4.997 ns after round 3 and 5.103 ns after the repeater step,
+so the rounds' clock split had taken it to about 0.48 ns and the repeater took it over. The next step is to
+size the twin up and place the repeater for the arrival that the frozen tree gave the far loads, and to
+check port skew in the step.
+
+Of the other groups, rebuilt, design, size, bench, structure, coverage, mutants, equiv, rtl (with the
+``[[retimed]]`` entry), crossings, antenna, frozen, placement, grid, gatesim, macros, power, ir,
+parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing and lvs passed by 04:31, and
+drc had not ended when this was written. The ECO's own checks, run from the same make targets while its
+sign-off went on, all passed: no withdrawn instance; 110 instances changed or added beyond the
+replacements, 0.12% (limit 8%); SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers 0.91%;
+scan shift through the frozen chains; four-state simulation; SRAM clock skew on every read port (worst
+-0.172 ns capture and +0.281 ns launch at ss, on the averaging buffers); equivalence with the frozen final
+netlist; and the views against the block (5.3, 5.4 and 4.4 ps at ss, tt and ff).
 
 .. image:: r19-final.png

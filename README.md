@@ -5,55 +5,53 @@ streams at 80 MHz against one stimulus-locked NCO, filters and decimates them in
 forms the two test-over-reference ratios, averages them per point and across sweeps, trims the source level
 and paces the sweep. It is one flat hard block, `if_detector`, on sky130hd with ten of the kit's SRAMs.
 
-![if_detector after routing and closure, run r19 at d7f08b3, cells coloured by unit](runs/r19-final.png)
+![if_detector after routing, closure and the useful-skew stage, run r19 at 1f0dc18, cells coloured by unit](runs/r19-final.png)
 
 The RTL changed at commit 75ef4d9, in the leveling unit alone, so that a `TRIM` or `LEVEL_CLAMP` write that
 meets a leveling update neither loses the update nor mixes two settings (`runs/leveling-writes.rst`). Run
 r19 lays the block out again from synthesis at that RTL, with the outline, the SRAM placement and the pins
-as before (`runs/r19-relayout.rst`). r19 has built its final database and GDS. The closure stage's own
-timing, extracted with the kit's rules, gives setup +0.264 ns at ss and hold +0.062 ns at ff after two
-rounds. That meets timing, but not the +0.3 ns of setup that the plan keeps for the kit update, and the miss
-stands in `signoff/pending`. On this database the views check passed (largest difference 7.4 ps at ss) and
-`scripts/cap_margin.py` read +0.264 ns with the kit's rules and +0.128 ns with met1 to met3 capacitance
-raised (MARGIN FAIL). A sign-off run was started on it (by 22:52 rebuilt, design, size, bench, structure,
-coverage, equiv, crossings, antenna, grid, gatesim, power, placement, parasitics, electrical, slack, corners
-and macros had passed), but it has not finished, and the kit-update ECO is not built, so neither
-configuration of the current RTL is signed off.
+as before, and builds the kit-update ECO on it (`runs/r19-relayout.rst`). The closure stage left one
+endpoint under the setup margin that the plan keeps for the kit update, and a useful-skew stage after it
+(1f0dc18) took setup at ss from +0.264 to +0.406 ns with one clock buffer.
 
-The last signed-off state is release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before
-75ef4d9. `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` gave **SIGNOFF PASS** for the frozen design
-`if_detector` (30 groups) and for the kit-update ECO `if_detector_eco` (31 groups), each in modes func and
-shift, with every own check of both passing, in run rel8 and again from an empty clone in rel9
-(`runs/r17-release.rst`, `runs/r18-clean-clone.rst`). The table below gives those figures beside r19's.
+The frozen design is signed off: `signoff run signoff/if_detector.toml` gave **SIGNOFF PASS** for
+`if_detector` (29 groups, modes func and shift) at commit f661b27 on r19's final database, and every own
+check passed on it. The kit-update ECO built on that database is not signed off: its sign-off at commit
+232bc75 failed the clocks group, on one port register of FIR b2 whose clock arrives 0.588 ns after the mean
+at ss against 0.5 ns (`signoff/pending`). The repeater step that cleared the ECO's slew misses delays that
+clock. Until the ECO passes, the last state with both configurations signed off is release 1.2.
+
+Release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before 75ef4d9, was signed off under
+signoff's release bars in runs rel8 and rel9 (`runs/r17-release.rst`, `runs/r18-clean-clone.rst`); the
+table gives its figures beside r19's.
 
 ## Targets and results
 
-The release 1.2 column gives rel8's sign-off and own checks at commit 2ee9e3f on rel6's final database,
-which rel9 rebuilt from an empty clone with the same figures. The r19 column gives the current RTL's
-figures so far, each with the run or commit that made it.
+The r19 column gives the sign-off and own checks of r19's final database and of its kit-update ECO, each
+with its run and commit. The release 1.2 column gives rel8's at commit 2ee9e3f on rel6's final database.
 
 | Target (specification) | Current RTL (r19) | Release 1.2 (rel8, leveling RTL before 75ef4d9) |
 |---|---|---|
-| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | +0.264 ns worst setup in func by the closure stage's extraction (r19), not yet signed off | met, +0.352 ns worst setup in func, extracted (signoff slack) |
-| Ring clock 25 MHz, 1 ns uncertainty | not yet signed off | met (signoff slack) |
-| Hold 50 ps uncertainty, at ff | +0.062 ns in func by the closure stage's extraction (r19), not yet signed off | met, +0.062 ns in func and shift (signoff slack) |
-| One output per receiver every 64 cycles at R = 32 | 64 (`bench_output_cycles`, signoff bench in `.ci/run` at 9ec88f0) | 64 (signoff bench) |
-| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run, also against aimed register writes (9ec88f0) | 7, held by the same assertion (signoff bench, which evaluates the assertions, `runs/r16-bench-assertions.rst`) |
-| About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 73,507 after synthesis by Yosys's count; signoff size passed (r19 at 0545071) | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
-| Ten SRAMs, 2,470,081 um2 | not yet signed off | 2,470,081 um2 placed (signoff) |
-| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um (r19 floorplan) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
-| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | not met: +0.264 ns with the kit's rules, +0.128 ns with the capacitance raised (`scripts/cap_margin.py`, MARGIN FAIL, r19 at 0545071) | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
-| Static IR drop 3% per rail, SRAMs at 5 mW | not yet signed off | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
-| Slew 0.75 ns, pin capacitance | not yet signed off | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
-| Clock slew 150 ps at tt | not yet signed off | met, worst 125 ps (signoff clocks) |
-| Taps within 15 um, LVS | not yet signed off | met, worst 13.8 um; LVS clean (signoff placement and lvs) |
-| DRC | not yet signed off | clean (signoff drc) |
-| SRAM clock within 0.3 ns of its registers | not yet measured | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss (`scripts/sram_clock_skew.py`) |
-| Hold buffers under 8% of cell area | not yet measured | 0.80% (`scripts/hold_buffers.py`) |
-| Coverage 90% of lines and branches | 98.5% of lines, 96.5% of branches (signoff coverage in `.ci/run` at 9ec88f0) | 98.4% of lines, 96.5% of branches (signoff coverage) |
-| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants in `.ci/run` at 9ec88f0) | 86.7% and 85.0% (signoff mutants) |
+| Core clock 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.375 ns setup uncertainty | met, +0.405 ns worst setup in func, extracted (signoff slack, r19 at f6c88be) | met, +0.352 ns worst setup in func, extracted (signoff slack) |
+| Ring clock 25 MHz, 1 ns uncertainty | met (signoff slack, r19) | met (signoff slack) |
+| Hold 50 ps uncertainty, at ff | met, +0.062 ns in func and shift (signoff slack, r19) | met, +0.062 ns in func and shift (signoff slack) |
+| One output per receiver every 64 cycles at R = 32 | 64 (signoff bench, r19) | 64 (signoff bench) |
+| Leveling path at most 9 cycles | 7, held by an RTL assertion in every bench run, also against aimed register writes (signoff bench, r19) | 7, held by the same assertion (signoff bench, which evaluates the assertions, `runs/r16-bench-assertions.rst`) |
+| About 38,000 cells, ceiling 76,000 (`size_ratio` 1.0) | 68,879 logic cells of 73,497 synthesized (signoff size at a ceiling of 76,000, r19) | 73,807 after synthesis (signoff size, then at a ceiling of 1.5 times 76,000) |
+| Ten SRAMs, 2,470,081 um2 | 2,470,081 um2 placed (signoff goals, r19) | 2,470,081 um2 placed (signoff) |
+| Outline 3,163 x 2,259 um, frozen with the RTL | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals and placement, r19) | 3,163 x 2,259 um, 49.7% utilization after routing (signoff goals) |
+| Routed setup slack of +0.3 ns at ss, and with met1 to met3 capacitance x 1.12 | met, +0.406 ns with the kit's rules; +0.131 ns with the capacitance raised (`scripts/cap_margin.py`, r19) | +0.353 ns with the kit's rules, +0.077 ns with the capacitance raised (`scripts/cap_margin.py`) |
+| Static IR drop 3% per rail, SRAMs at 5 mW | 0.44% at tt, 183.5 mW on the workload (signoff ir and power, r19) | 0.44% at tt, 183 mW on the workload (signoff ir and power) |
+| Slew 0.75 ns, pin capacitance | met, worst 0.308 ns at ss (an SRAM address pin), no pin over its capacitance limit (signoff electrical, r19) | met, worst 0.645 ns (an SRAM address pin) and 26.8 fF against 27.6 (an SRAM output) at ss (signoff electrical) |
+| Clock slew 150 ps at tt | met, worst 123 ps (signoff clocks, r19) | met, worst 125 ps (signoff clocks) |
+| Taps within 15 um, LVS | met, worst 13.8 um; LVS clean (signoff placement and lvs, r19) | met, worst 13.8 um; LVS clean (signoff placement and lvs) |
+| DRC | clean (signoff drc, r19) | clean (signoff drc) |
+| SRAM clock within 0.3 ns of its registers | met on every read port, worst -0.162 ns (capture, averaging buffer 0) and +0.224 ns (launch, averaging buffer 3) at ss (`scripts/sram_clock_skew.py`, r19) | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss (`scripts/sram_clock_skew.py`) |
+| Hold buffers under 8% of cell area | 0.83% (`scripts/hold_buffers.py`, r19) | 0.80% (`scripts/hold_buffers.py`) |
+| Coverage 90% of lines and branches | 98.45% of lines, 96.5% of branches (signoff coverage, r19) | 98.4% of lines, 96.5% of branches (signoff coverage) |
+| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19) | 86.7% and 85.0% (signoff mutants) |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 7.4 ps at ss, 6.3 at tt, 4.7 at ff over 750 arcs each (`make views_check`, r19) | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
-| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | not yet built | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
+| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | not met: 5,869 replaced, 110 changed beyond them (0.12%); setup +0.339 ns at ss and hold +0.011 ns at ff (signoff slack); no slew or capacitance miss; LVS clean; signoff failed clocks (port skew 0.588 ns against 0.5 at ss, FIR b2's `tap_operand[13]`), DRC not yet read; every own ECO check passed (SRAM clock skew -0.172 ns, hold buffers 0.91%, views 5.4 ps) (r19 ECO at 232bc75, `doc/kit_update.rst`) | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -66,30 +64,44 @@ fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
 
 ## What is open
 
-`signoff/pending` lists what is still open; it holds the setup margin of r19 under the project's own key
-`margin`. The project's own weaknesses follow.
+`signoff/pending` holds one row: the clock port skew of r19's kit-update ECO (below). The project's own
+weaknesses follow.
 
-- The current RTL (75ef4d9 on) is not signed off. Its layout, run r19, has a final database, but no
-  sign-off run on it has finished, only the views and margin checks of the own checks have run, and its
-  kit-update ECO is not built. Until they have,
-  the signed-off state is release 1.2, on the earlier leveling RTL.
-- r19's final database keeps +0.264 ns of setup at ss by the closure stage's timing, 36 ps short of the
-  +0.3 ns that the plan keeps for the kit update (`signoff/pending`). Round 1 repaired to +0.336 ns and
-  lost 0.041 ns in rerouting, and round 2 repaired only to +0.305 ns and lost 0.041 ns again. The miss is
-  one endpoint, `u_ratio/pair_low[24]` (+0.26 ns; the next is +0.41 ns), so a scripted repair of that
-  path on the routed database is the next step.
+- r19's kit-update ECO fails sign-off's clocks group: the port register `u_front_end/u_fir_b2/tap_operand[13]`
+  is clocked 0.588 ns after the mean of the 170 port registers at ss, against 0.5 ns. Its clock passes the
+  clock twin that the ECO's clock split put beside `clkbuf_1_1_0_core_clk`, 930 um from FIR b2's MAC gate,
+  and then the `clkbuf_16` that the repeater step put halfway to mend that wire's slew (0.85 ns at ss);
+  the ECO's own timing puts the register's clock 0.11 ns later with the repeater than after round 3. The
+  next step is to give the twin's far loads a repeater of their own placed for the arrival that the
+  frozen tree gave them, as the closure's split sizes its twins, and to check port skew in the step.
+- Hold at ff in the ECO is thin: +0.011 ns by its own timing after the repeater step, from FIR b2's
+  `u_history/rdata[26]` to `tap_operand[10]`, behind the same clock; the step repairs no hold.
+- The rtl check of sign-off needs a `[[retimed]]` entry in both sign-off configurations for registers that
+  synthesis removes: `u_ring_if.response_last`, whose bits 0 and 1 fold into constants since no reset sets
+  them and every load writes 1 or 5, and nine bits of the ratio unit's partial-product registers. On r19,
+  without the entry, the check found no partner for three of them and failed on the 17 registers that
+  they feed; with it, all compare points but one (`u_ring_bridge.held_status[2]`, on 20,000 random
+  cycles) were proved. Release 1.2's sign-off passed rtl without the entry on the same ring and ratio
+  RTL; what made the difference was not found.
+- The useful-skew stage delays `u_ratio/pair_low[24]`'s clock by one `clkbuf_2` (0.14 ns at ss); the
+  paths that it launches keep +0.65 ns and its captured paths +0.29 ns of hold at ff by the stage's own
+  timing. The buffer stands outside the clock tree builder's balance.
+- The useful-skew stage and the ECO's repeater step repeat the closure stage's code that legalizes new
+  cells, reroutes their nets and fills again (about 50 lines, found by the `duplicates` tool). One
+  procedure file for the three changes the inputs of the closure, the useful-skew stage and the ECO, so
+  it waits for the next layout.
 - The write sweep sees every mix of two leveling settings but one: an update that took the old lowest
   trim with the new highest would give the same word as the old setting at a step of -1
   (`runs/leveling-writes.rst`).
 - Seven mutants survive the bench, within the bars; `runs/bench-and-mutants.rst` gives each with its
   reason.
 - In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3
-  to rel8); `signoff lock` in the project's folder passes.
-- The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.077 ns at
-  ss on rel6's final database, against +0.353 ns with the kit's rules (0.28 ns lost). The target asks for
+  to rel8 and in r19); `signoff lock` in the project's folder passes.
+- The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.131 ns at
+  ss on r19's final database, against +0.406 ns with the kit's rules (0.275 ns lost). The target asks for
   that figure to be recorded, not for a bound on it.
-- `runs/signoff.csv`, the record that the release bars compare with, was written by runs r12e (frozen) and r14 (ECO) with
-  `--record`; release runs refuse `--record`, and rel8's figures lie within its 2%.
+- `runs/signoff.csv`, the record that the release bars compare with, holds r19's frozen figures (written
+  with `--record` at f661b27) and the ECO figures of r14; no release run has compared with it yet.
 - The plan's review rows DR15 to DR23 name further weaknesses of the floorplan and clock tree changes
   (`doc/design_review.rst`).
 - The closure stage splits a clock net over the slew limit, and its twins reach their loads 0.25 to
@@ -105,8 +117,8 @@ The test command, which CI runs through `.ci/run`:
 It runs signoff's lock, design, bench (which evaluates the RTL's assertions), coverage and mutant checks,
 synthesizes, floorplans and places the
 block globally in `build/ci`, then runs `signoff run --early` on that database and
-`scripts/check_floorplan.py`. It took 25 minutes through `.ci/run` in a clean clone with an empty HOME
-(commit 9ec88f0, beside a 12-thread flow run).
+`scripts/check_floorplan.py`. It took 28 minutes through `.ci/run` in a clean clone with an empty HOME
+(commit 232bc75, beside the ECO's sign-off run).
 
 Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement and repair, about an
 hour at 8 threads), `make cts`, `make global_route`, `make route`, `make closure` (the closure stage on the

@@ -398,8 +398,8 @@ parasitics extracted from the final layout.
      - 75ef4d9 to f661b27
      - ``make final`` (12 threads to placement, 8 after) with the useful-skew stage, then ``make eco`` with
        its repeater step: SIGNOFF PASS of ``if_detector`` (29 groups) at f661b27, every own check passing;
-       the ECO's sign-off at 232bc75 failed clocks (port skew 0.588 ns against 0.5 at ss) with the other groups
-       read passing
+       the ECO's sign-off at 232bc75 failed clocks alone (port skew 0.588 ns against 0.5 at ss), 29 groups
+       passing, DRC and LVS clean
      - +0.405
      - 0
      - +0.062

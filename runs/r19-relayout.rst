@@ -291,8 +291,8 @@ check port skew in the step.
 
 Of the other groups, rebuilt, design, size, bench, structure, coverage, mutants, equiv, rtl (with the
 ``[[retimed]]`` entry), crossings, antenna, frozen, placement, grid, gatesim, macros, power, ir,
-parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing and lvs passed by 04:31, and
-drc had not ended when this was written. The ECO's own checks, run from the same make targets while its
+parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing, lvs and drc (4,920 s)
+passed: ``SIGNOFF FAIL if_detector_eco (not signed off): 29 passed; failed: clocks``. The ECO's own checks, run from the same make targets while its
 sign-off went on, all passed: no withdrawn instance; 110 instances changed or added beyond the
 replacements, 0.12% (limit 8%); SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers 0.91%;
 scan shift through the frozen chains; four-state simulation; SRAM clock skew on every read port (worst

@@ -258,8 +258,8 @@ Point sequencer
    * - Flush
      - T/2 + 2 filter outputs have been discarded, enough for the FIR window (T/2 outputs) and the CIC
        (three CIC outputs) to hold only samples taken after the lock. They are counted from the first
-       output whose FIR output register is loaded in or after the first cycle after the step in which
-       ``stim_lock`` is high at its pin
+       output whose FIR output register is loaded in or after the first cycle in which ``stim_lock`` is
+       high at its pin, counting from the last cycle in which ``stim_step_req`` is high there
    * - Settle
      - K outputs in a row were within the threshold, or ``TIMEOUT`` outputs have passed since the flush
        ended (counted in ``STATUS``)
@@ -267,7 +267,8 @@ Point sequencer
      - 2^m outputs have been accumulated
    * - Emit
      - The point buffers are updated and both beats are queued. This waits for two free queue entries
-       first
+       first. After a wait the next state begins 14 cycles after the cycle of the transfer on the result
+       port that frees the second entry, or up to 16 when a ring read of a point buffer is served first
 
 After Emit the sequencer moves to the next point, or at the last point to point 0 of the next sweep, and
 starts with Step. When the sweep count is reached it clears ``CTRL.run`` and returns to Idle. With

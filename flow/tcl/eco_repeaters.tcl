@@ -5,10 +5,15 @@
 # that rerouting lengthened is seen only in the next round. On r19 the third round left five pins over
 # the 0.75 ns slew limit at ss on two nets of about 0.32 pF each: a clock twin (clkbuf_8) 930 um from
 # the clock repeater of FIR b2's MAC gate (0.85 ns), and a halfway buffer (buf_12) 540 um from the next
-# long-wire buffer (0.95 ns). This step puts one repeater halfway between the driver of each net with a
-# standard-cell pin over the limit and that net's loads over 100 um away (clkbuf_16 on a clock net,
-# buf_16 on others), legalizes the repeaters alone, reroutes their nets and fills again. Without such a
-# net the database is written unchanged.
+# long-wire buffer (0.95 ns). This step first sizes the driver of each such clock net up to clkbuf_16,
+# and then puts one repeater halfway between the driver of each net still over the limit and that net's
+# loads over 100 um away (clkbuf_16 on a clock net, buf_16 on others). It legalizes the changed cells
+# alone, reroutes their nets and fills again. Without such a net the database is written unchanged.
+#
+# Sizing comes first on a clock net because a repeater adds a stage to one branch of the tree. On r19 a
+# clkbuf_16 repeater on the twin's net put FIR b2's MAC registers 0.59 ns after the mean clock arrival of
+# the port registers at ss, over the 0.5 ns allowed, where the twin at clkbuf_16 alone gave 0.52 ns of
+# slew at the far end and left those registers near the mean.
 
 source $::env(FLOW_TCL)/eco_cells.tcl
 set results $::env(RESULTS_DIR)
@@ -94,6 +99,33 @@ set before [worst_slacks "start"]
 set nets [slow_nets]
 utl::report "[llength $nets] nets with a standard-cell pin over $slew_limit ns at ss: [join $nets {, }]"
 
+# Size up the clock buffers that drive those nets
+set clock_driver sky130_fd_sc_hd__clkbuf_16
+set resized {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {__clkbuf_(\d+)$} $master -> drive] && $drive < 16} {
+      replace_cell [$driver getName] $clock_driver
+      lappend resized [$driver getName]
+      utl::report "[$driver getName] ($master) sized up to $clock_driver on $name"
+    }
+  }
+}
+if {[llength $resized]} {
+  read_extraction
+  set nets [slow_nets]
+  utl::report "[llength $nets] nets over the limit after sizing: [join $nets {, }]"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set kept {}
 set jobs {}
@@ -163,7 +195,7 @@ foreach job $jobs {
 read_extraction
 set repeated [worst_slacks "with the repeaters"]
 
-if {[llength $kept]} {
+if {[llength $kept] || [llength $resized]} {
   # Take out fill, route globally afresh, since the start's guides miss pins on some nets (as in the
   # ECO's rounds), and follow the legalization incrementally
   remove_fillers
@@ -175,10 +207,13 @@ if {[llength $kept]} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/repeater_congestion_start.rpt
   global_route -start_incremental
 
-  # Legalize the repeaters only, with every other cell locked in place
+  # Legalize the repeaters and the resized drivers only, with every other cell locked in place
   set repeaters [dict create]
   foreach {repeater net driven} $kept {
     dict set repeaters $repeater 1
+  }
+  foreach name $resized {
+    dict set repeaters $name 1
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -198,6 +233,13 @@ if {[llength $kept]} {
   foreach {repeater net driven} $kept {
     dict set touched $net 1
     dict set touched $driven 1
+  }
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
   }
   set frozen_antennas [check_antennas]
   foreach name [dict keys $touched] {
@@ -235,7 +277,7 @@ write_sdc -no_timestamp $results/6_1_fill.sdc
 write_verilog $results/6_1_fill.v
 
 # Time the result on its own extraction with the updated rules
-if {[llength $kept]} {
+if {[llength $kept] || [llength $resized]} {
   define_process_corner -ext_model_index 0 X
   foreach corner {slow fast} {
     extract_parasitics -ext_model_file $::env(ECO_RULES_[string toupper $corner])

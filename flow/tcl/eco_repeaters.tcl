@@ -5,15 +5,17 @@
 # that rerouting lengthened is seen only in the next round. On r19 the third round left five pins over
 # the 0.75 ns slew limit at ss on two nets of about 0.32 pF each: a clock twin (clkbuf_8) 930 um from
 # the clock repeater of FIR b2's MAC gate (0.85 ns), and a halfway buffer (buf_12) 540 um from the next
-# long-wire buffer (0.95 ns). This step first sizes the driver of each such clock net up to clkbuf_16,
-# and then puts one repeater halfway between the driver of each net still over the limit and that net's
-# loads over 100 um away (clkbuf_16 on a clock net, buf_16 on others). It legalizes the changed cells
-# alone, reroutes their nets and fills again. Without such a net the database is written unchanged.
+# long-wire buffer (0.95 ns). This step first sizes the driver of each such clock net up to clkbuf_16
+# and gives the net the double spacing of the tree net that feeds it. It then puts one repeater halfway
+# between the driver of each net still over the limit and that net's loads over 100 um away (clkbuf_16 on
+# a clock net, buf_16 on others). It legalizes the changed cells alone, reroutes their nets and fills
+# again. Without such a net the database is written unchanged.
 #
 # Sizing comes first on a clock net because a repeater adds a stage to one branch of the tree. On r19 a
 # clkbuf_16 repeater on the twin's net put FIR b2's MAC registers 0.59 ns after the mean clock arrival of
-# the port registers at ss, over the 0.5 ns allowed, where the twin at clkbuf_16 alone gave 0.52 ns of
-# slew at the far end and left those registers near the mean.
+# the port registers at ss, over the 0.5 ns allowed. The rule matters as much as the size. Rerouted
+# without it, the twin's net ran on met1 and met2 and still reached 0.76 ns at the far end. With the rule
+# the global router kept it on met3 and met4, and it reached 0.51 ns.
 
 source $::env(FLOW_TCL)/eco_cells.tcl
 set results $::env(RESULTS_DIR)
@@ -117,6 +119,14 @@ foreach name $nets {
       replace_cell [$driver getName] $clock_driver
       lappend resized [$driver getName]
       utl::report "[$driver getName] ($master) sized up to $clock_driver on $name"
+
+      # Give the net the rule of the tree net that feeds its driver (double spacing), which also keeps
+      # its reroute on met3 and met4
+      set rule [[[$driver findITerm A] getNet] getNonDefaultRule]
+      if {$rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $rule
+        utl::report "$name takes the rule [$rule getName] of [[[$driver findITerm A] getNet] getName]"
+      }
     }
   }
 }

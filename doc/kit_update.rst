@@ -12,9 +12,11 @@ splits each ``a222oi_1``, which has no twin, into an ``a22o_1`` and an ``a21oi_2
 capacitance, setup and hold on the frozen wiring extracted with the updated rules, in the same steps as the
 closure stage, legalizes only new and resized cells, reroutes the nets whose pins changed or moved, repairs
 antennas and fills. A second round runs on the result where it still misses setup or hold or leaves a pin
-over its slew or capacitance limit, and a third on the second's. A repeater step then puts one buffer
-(``clkbuf_16`` on a clock net) halfway between the driver and the far loads of each net that still has a
-standard-cell pin over the slew limit, and reroutes those nets. Changes are counted over the frozen
+over its slew or capacitance limit, and a third on the second's. A repeater step then takes each net that still has a
+standard-cell pin over the slew limit: a clock net's driver is first sized up to ``clkbuf_16``, and its net
+takes the non-default rule (double spacing) of the tree net that feeds the driver; a net still over the
+limit after that gets one repeater (``buf_16``, ``clkbuf_16`` on a clock net) halfway between the driver and
+its far loads. The step legalizes the resized and added cells alone and reroutes their nets. Changes are counted over the frozen
 database's placed standard cells without fill, decap and taps, and must stay under 8% beyond the
 replacements. ``make eco_signoff`` builds the ECO on a built frozen design, signs it off with
 ``signoff/if_detector_eco.toml`` and runs the ECO's own checks, and ``make signoff`` runs it beside the
@@ -39,23 +41,23 @@ r19's sign-off of the ECO.
    * - func, setup at ss / tt / ff
      - +0.405 / +2.459 / +3.003
      - +0.145 / not timed / +3.099
-     - +0.339 / +2.526 / +3.049
+     - +0.339 / +2.534 / +3.054
    * - func, hold at ss / tt / ff
      - +0.323 / +0.146 / +0.062
      - +0.291 / not timed / +0.057
-     - +0.200 / +0.035 / +0.011
+     - +0.398 / +0.140 / +0.057
    * - shift, setup at ss / tt / ff
      - +18.672 / +18.929 / +19.005
      - not timed
-     - +18.697 / +18.942 / +19.012
+     - +18.698 / +18.942 / +19.013
    * - shift, hold at ss / tt / ff
      - +0.323 / +0.146 / +0.062
      - not timed
-     - +0.200 / +0.035 / +0.011
+     - +0.398 / +0.140 / +0.057
    * - Worst slew at ss (limit 0.75 ns)
      - 0.308 ns, an SRAM address pin
      - 29 pins over, by the ECO's own count
-     - no pin over (signoff electrical)
+     - 0.160 ns, an SRAM address pin; no pin over (signoff electrical)
    * - Worst capacitance at an SRAM output (limit 27.56 fF)
      - 8.6 fF at tt
      - none over, by the ECO's own count
@@ -73,12 +75,13 @@ about 0.32 pF each: a clock twin of round 3's clock split 930 um from the clock 
 MAC gate (0.85 ns), and a halfway buffer 540 um from the next long-wire buffer (0.95 ns). The rounds size
 drivers, put a buffer halfway to the far loads of a driver at its largest size, and give a clock driver
 twins beside it, and none of these shortens a clock wire. The repeater step after the rounds
-(``flow/tcl/eco_repeaters.tcl``) puts one repeater halfway on each net with a standard-cell pin over the
-limit: on r19 a ``buf_16`` on the halfway buffer's net and a ``clkbuf_16`` on the clock
-twin's. Rerouted, no standard-cell pin was left over the limit, but the clock repeater delays FIR b2's MAC
-registers: hold at ff fell from +0.057 to +0.011 ns by the ECO's own timing, and sign-off's clocks group
-failed on port skew, with ``u_front_end/u_fir_b2/tap_operand[13]`` clocked 0.588 ns after the mean of the
-port registers at ss, against 0.5 ns (``signoff/pending``). The ECO is therefore not signed off.
+(``flow/tcl/eco_repeaters.tcl``) sized the clock twin from ``clkbuf_8`` up to ``clkbuf_16`` and gave its
+net the double spacing of ``clknet_0_core_clk``; rerouted so, the net ran on met3 and met4 and its far end
+read 0.514 ns at ss by the step's own extraction. The halfway buffer's net got a ``buf_16`` repeater. No
+standard-cell pin was left over the limit, and the step's own timing read setup +0.340 ns at ss and hold
++0.057 ns at ff after rerouting. Sign-off's port skew at ss is 0.263 ns, at ``u_result_fifo/res_data[21]``;
+FIR b2's ``tap_operand[13]``, the frozen design's latest port register, is clocked at 4.394 ns at ss
+against 4.423 ns in the frozen design.
 
 Release 1.2's ECO, eco8 on rel6's frozen database, had setup +0.252 ns at ss and hold +0.062 ns at ff by
 sign-off, after three rounds that left no pin over the slew limit.
@@ -100,13 +103,15 @@ Changed instances
    * - Replaced, ``dlygate4sd3_1`` (0.344 ns) by ``clkdlybuf4s50_2`` (0.295 ns)
      - 779
    * - Resized by repair and the slew and clock steps, rounds 1 to 3
-     - 65
+     - 64
    * - Added by rounds 1 to 3: buffers, repeaters, twins and diodes
      - 42
-   * - Added by the repeater step: one ``buf_16``, one ``clkbuf_16``, and the diodes of its antenna round
-     - 3
+   * - Resized by the repeater step: the clock twin, ``clkbuf_8`` to ``clkbuf_16``
+     - 1
+   * - Added by the repeater step: one ``buf_16``
+     - 1
    * - Changed or added beyond the replacements (``make own_eco_changes``)
-     - 110 of 89,311 placed standard cells, 0.12% (limit 8%)
+     - 108 of 89,311 placed standard cells, 0.12% (limit 8%)
    * - Nets rerouted in rounds 1, 2 and 3 and the repeater step, against about 88,000 signal nets
      - 20,974 (24%), 113, 13 and 4
 
@@ -115,16 +120,18 @@ Release 1.2's ECO (eco8) replaced 5,919 instances and changed 126 beyond them (0
 Sign-off and checks
 -------------------
 
-r19's ECO was signed off with ``signoff/if_detector_eco.toml`` at commit 232bc75 (``make eco_checks``), with
-its views committed as built. The clocks group failed on the port skew above; of the other groups, rebuilt, design, size, bench, structure, coverage, mutants, equiv, rtl (with the
-``[[retimed]]`` entry), crossings, antenna, frozen, placement, grid, gatesim, macros, power, ir,
-parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing, lvs and drc (4,920 s)
-passed: ``SIGNOFF FAIL if_detector_eco (not signed off): 29 passed; failed: clocks``. The ECO's own checks, run from the same make targets while its
-sign-off went on, all passed: no withdrawn instance; 110 instances changed or added beyond the
-replacements, 0.12% (limit 8%); SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers 0.91%;
-scan shift through the frozen chains; four-state simulation; SRAM clock skew on every read port (worst
--0.172 ns capture and +0.281 ns launch at ss, on the averaging buffers); equivalence with the frozen final
-netlist; and the views against the block (5.3, 5.4 and 4.4 ps at ss, tt and ff). The record is ``runs/r19-relayout.rst``.
+r19's ECO was signed off with ``signoff/if_detector_eco.toml`` at commit e5bd925 (``flock
+build/if_detector/signoff.lock make eco_checks NUM_CORES=8``), on the ECO built at 3e81d88 and its views
+committed as built (d44fc68): ``SIGNOFF PASS if_detector_eco: 30 passed; not applicable: lock, levels,
+faults, record``, with drc taking 4,425 s. Beside the slack above: port skew 0.263, 0.157 and 0.105 ns at
+ss, tt and ff (limit 0.5 ns); clock slew 126 ps at tt; no slew, capacitance or fanout miss; 185.8 mW on the
+workload and IR drop 0.44%; DRC and LVS clean; 75,490 synthesized cells; coverage 98.45% of lines and 96.5%
+of branches; mutants 86.7% and 85.0%. The ECO's own checks, run from the same make target after sign-off,
+all passed: no withdrawn instance; 108 instances changed or added beyond the replacements, 0.12% (limit
+8%); SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers 0.91%; scan shift through the frozen
+chains; four-state simulation; SRAM clock skew on every read port (worst -0.172 ns capture and +0.281 ns
+launch at ss, on the averaging buffers); equivalence with the frozen final netlist; and the views against
+the block (5.3, 5.4 and 4.4 ps at ss, tt and ff). The record is ``runs/r19-relayout.rst``.
 
 In run rel8, ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ee9e3f signed release 1.2's ECO, eco8, off
 with signoff's release bars (``SIGNOFF PASS if_detector_eco: 31 passed``), with clock slew 121 ps at tt,

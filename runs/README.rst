@@ -395,11 +395,12 @@ parasitics extracted from the final layout.
      - 73,817
      - r18-clean-clone.rst
    * - r19
-     - 75ef4d9 to f661b27
+     - 75ef4d9 to e5bd925
      - ``make final`` (12 threads to placement, 8 after) with the useful-skew stage, then ``make eco`` with
-       its repeater step: SIGNOFF PASS of ``if_detector`` (29 groups) at f661b27, every own check passing;
-       the ECO's sign-off at 232bc75 failed clocks alone (port skew 0.588 ns against 0.5 at ss), 29 groups
-       passing, DRC and LVS clean
+       its repeater step: SIGNOFF PASS of ``if_detector`` (29 groups) at f661b27 and of
+       ``if_detector_eco`` (30 groups, setup +0.339 ns, hold +0.057 ns) at e5bd925, every own check passing
+       on both; the ECO's first sign-off, at 232bc75, had failed clocks alone (port skew 0.588 ns against
+       0.5 at ss)
      - +0.405
      - 0
      - +0.062

@@ -299,4 +299,59 @@ scan shift through the frozen chains; four-state simulation; SRAM clock skew on 
 -0.172 ns capture and +0.281 ns launch at ss, on the averaging buffers); equivalence with the frozen final
 netlist; and the views against the block (5.3, 5.4 and 4.4 ps at ss, tt and ff).
 
+The repeater step, second version
+--------------------------------
+
+The step was changed to size a clock net's driver up first and to add a repeater only where that is not
+enough, since a repeater adds a stage to one branch of the tree (6fd5d6d). By STA on the rounds' own
+extraction, the twin at ``clkbuf_16`` gave 0.52 ns at the far end, and FIR b2's MAC registers came back
+near the mean port-register clock arrival. ``make eco NUM_CORES=8`` at 6fd5d6d, from round 3's database,
+sized the twin and put a ``buf_16`` on the halfway buffer's net, but after rerouting the twin's net was
+still over the limit by the step's own count::
+
+   nets with a standard-cell pin over the slew limit after the step: 1 clkbuf_1_1_0_core_clk_split0_split0_split0_clock
+
+The resized twin's net, rerouted from scratch, ran on met1 and met2 and reached 0.761 ns at ss at FIR b2's
+clock repeater. The net that feeds the twin, ``clknet_0_core_clk``, carries the tree's non-default rule
+``CTS_NDR_0`` (double spacing); the twin's net had none. The step now gives a resized clock driver's net the rule of the tree net that feeds the driver (3e81d88).
+``make eco NUM_CORES=8`` at 3e81d88, from 08:03 to 08:34, ran the step and the report and GDS steps::
+
+   2 nets with a standard-cell pin over 0.75 ns at ss: wire33482_halfnet35495, clkbuf_1_1_0_core_clk_split0_split0_split0_clock
+   clkbuf_1_1_0_core_clk_split0_split0_split0 (sky130_fd_sc_hd__clkbuf_8) sized up to sky130_fd_sc_hd__clkbuf_16 on clkbuf_1_1_0_core_clk_split0_split0_split0_clock
+   clkbuf_1_1_0_core_clk_split0_split0_split0_clock takes the rule CTS_NDR_0 of clknet_0_core_clk
+   1 nets over the limit after sizing: wire33482_halfnet35495
+   1 loads of wire33482_halfnet35495 on wire33482_halfnet35495_rep35498 (sky130_fd_sc_hd__buf_16) at 1788 1130
+   Rerouting 4 nets: wire33482_halfnet35495_repnet35497, wire33482_halfnet35495, clknet_0_core_clk, clkbuf_1_1_0_core_clk_split0_split0_split0_clock
+   routing violations left 0, antenna violations 0, before 1
+   nets with a standard-cell pin over the slew limit after the step: 0
+   worst slack (ns)         setup slow  hold slow setup fast  hold fast
+   start                         0.340      0.307      3.098      0.057
+   with the repeaters            0.340      0.398      3.098      0.057
+   rerouted                      0.340      0.398      3.099      0.057
+
+With the rule the twin's net ran on met3 and met4, and its far end read 0.514 ns at ss. The ECO's views
+were written again and committed (d44fc68; the LEF abstract is unchanged).
+
+``flock build/if_detector/signoff.lock make eco_checks NUM_CORES=8`` at d44fc68 failed the clocks group on
+the row of ``signoff/pending`` alone, since nothing failed under it any more::
+
+   fail pending/port_skew/func/ss_100C_1v60/core_clk: nothing fails under the pending row if_detector_eco:clocks:port_skew/func/ss_100C_1v60/core_clk: remove the row
+
+The run was stopped, the row removed (e5bd925), and the same target ran at e5bd925 from 09:29::
+
+   PASS  clocks       16 of 16 items passed, 1753 s
+   PASS  drc          3 of 3 items passed, 4425 s
+   SIGNOFF PASS if_detector_eco: 30 passed; not applicable: lock, levels, faults, record
+
+Setup at ss/tt/ff +0.339/+2.534/+3.054 ns and hold +0.398/+0.140/+0.057 ns in func, the same hold in
+shift; port skew 0.263 ns at ss at ``u_result_fifo/res_data[21]`` (mean 4.264 ns), with FIR b2's
+``tap_operand[13]`` at 4.394 ns against the frozen design's 4.423; clock slew 126 ps at tt; worst slew
+0.160 ns at ss on an SRAM address pin, no capacitance miss; 185.8 mW, IR drop 0.44%; DRC and LVS clean;
+75,490 synthesized cells. ``--record`` wrote the ECO's figures to ``runs/signoff.csv``. The ECO's own checks
+passed: no withdrawn instance; 108 instances changed or added beyond the replacements (0.12% of 89,311,
+limit 8%), the resized twin among them; SRAMs in place; utilization 50.16% (limit 50.90%); hold buffers
+0.91%; scan shift; four-state simulation; SRAM clock skew (worst -0.172 ns capture, +0.281 ns launch at
+ss); equivalence with the frozen final netlist; and the views against the block (5.3, 5.4 and 4.4 ps at
+ss, tt and ff).
+
 .. image:: r19-final.png

@@ -14,12 +14,11 @@ as before, and builds the kit-update ECO on it (`runs/r19-relayout.rst`). The cl
 endpoint under the setup margin that the plan keeps for the kit update, and a useful-skew stage after it
 (1f0dc18) took setup at ss from +0.264 to +0.406 ns with one clock buffer.
 
-The frozen design is signed off: `signoff run signoff/if_detector.toml` gave **SIGNOFF PASS** for
-`if_detector` (29 groups, modes func and shift) at commit f661b27 on r19's final database, and every own
-check passed on it. The kit-update ECO built on that database is not signed off: its sign-off at commit
-232bc75 passed 29 groups and failed the clocks group, on one port register of FIR b2 whose clock arrives 0.588 ns after the mean
-at ss against 0.5 ns (`signoff/pending`). The repeater step that cleared the ECO's slew misses delays that
-clock. Until the ECO passes, the last state with both configurations signed off is release 1.2.
+Both configurations are signed off. `signoff run signoff/if_detector.toml` gave **SIGNOFF PASS** for
+`if_detector` (29 groups, modes func and shift) at commit f661b27 on r19's final database, and `signoff run
+signoff/if_detector_eco.toml` gave **SIGNOFF PASS** for `if_detector_eco` (30 groups) at commit e5bd925 on
+the kit-update ECO built on that database (`make eco` at 3e81d88). Every own check passed on each, and
+no sign-off item is pending (there is no `signoff/pending`).
 
 Release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before 75ef4d9, was signed off under
 signoff's release bars in runs rel8 and rel9 (`runs/r17-release.rst`, `runs/r18-clean-clone.rst`); the
@@ -51,7 +50,7 @@ with its run and commit. The release 1.2 column gives rel8's at commit 2ee9e3f o
 | Coverage 90% of lines and branches | 98.45% of lines, 96.5% of branches (signoff coverage, r19) | 98.4% of lines, 96.5% of branches (signoff coverage) |
 | Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19) | 86.7% and 85.0% (signoff mutants) |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 7.4 ps at ss, 6.3 at tt, 4.7 at ff over 750 arcs each (`make views_check`, r19) | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
-| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | not met: 5,869 replaced, 110 changed beyond them (0.12%); setup +0.339 ns at ss and hold +0.011 ns at ff (signoff slack); no slew or capacitance miss; DRC and LVS clean; SIGNOFF FAIL on clocks alone, 29 groups passing (port skew 0.588 ns against 0.5 at ss, FIR b2's `tap_operand[13]`); every own ECO check passed (SRAM clock skew -0.172 ns, hold buffers 0.91%, views 5.4 ps) (r19 ECO at 232bc75, `doc/kit_update.rst`) | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
+| Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | met: 5,869 replaced, 108 changed beyond them (0.12%); setup +0.339 ns at ss and hold +0.057 ns at ff (signoff slack); port skew 0.263 ns at ss; clock slew 126 ps at tt; worst slew 0.160 ns at ss, no slew or capacitance miss; DRC and LVS clean; 185.8 mW, IR drop 0.44%; SIGNOFF PASS, 30 groups; every own ECO check passed (SRAM clock skew -0.172 ns, hold buffers 0.91%, views 5.4 ps) (r19 ECO, built at 3e81d88, signed off at e5bd925, `doc/kit_update.rst`) | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 
 ## RTL freeze
 
@@ -64,18 +63,16 @@ fails without it (`runs/leveling-writes.rst`). The die stays as frozen.
 
 ## What is open
 
-`signoff/pending` holds one row: the clock port skew of r19's kit-update ECO (below). The project's own
-weaknesses follow.
+No sign-off item is pending. The project's own weaknesses follow.
 
-- r19's kit-update ECO fails sign-off's clocks group: the port register `u_front_end/u_fir_b2/tap_operand[13]`
-  is clocked 0.588 ns after the mean of the 170 port registers at ss, against 0.5 ns. Its clock passes the
-  clock twin that the ECO's clock split put beside `clkbuf_1_1_0_core_clk`, 930 um from FIR b2's MAC gate,
-  and then the `clkbuf_16` that the repeater step put halfway to mend that wire's slew (0.85 ns at ss);
-  the ECO's own timing puts the register's clock 0.11 ns later with the repeater than after round 3. The
-  next step is to give the twin's far loads a repeater of their own placed for the arrival that the
-  frozen tree gave them, as the closure's split sizes its twins, and to check port skew in the step.
-- Hold at ff in the ECO is thin: +0.011 ns by its own timing after the repeater step, from FIR b2's
-  `u_history/rdata[26]` to `tap_operand[10]`, behind the same clock; the step repairs no hold.
+- Hold at ff in the kit-update ECO is +0.057 ns by sign-off, on `u_ring_if/node[1]` to `node[0]`, 7 ps
+  above the 50 ps of hold uncertainty that the specification already takes off; the frozen design's is
+  +0.062 ns on the same path.
+- The ECO's repeater step sizes the clock twin that the rounds' clock split put beside
+  `clkbuf_1_1_0_core_clk`, 930 um from FIR b2's MAC gate, up to `clkbuf_16`, and gives its net the double
+  spacing of the tree net that feeds it. The twin's far end then reads 0.514 ns of slew at ss by the step's
+  own extraction; a net that sizing does not bring under the limit gets a repeater, which adds a stage to
+  one branch of the tree, and the step checks no port skew itself: sign-off's clocks group judges it.
 - The rtl check of sign-off needs a `[[retimed]]` entry in both sign-off configurations for registers that
   synthesis removes: `u_ring_if.response_last`, whose bits 0 and 1 fold into constants since no reset sets
   them and every load writes 1 or 5, and nine bits of the ratio unit's partial-product registers. On r19,
@@ -100,9 +97,9 @@ weaknesses follow.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.131 ns at
   ss on r19's final database, against +0.406 ns with the kit's rules (0.275 ns lost). The target asks for
   that figure to be recorded, not for a bound on it.
-- `runs/signoff.csv`, the record that the release bars compare with, holds r19's frozen figures (written
-  with `--record` at f661b27) and the ECO figures of r14; the failing ECO run's figures were not copied
-  into it. No release run has compared with it yet.
+- `runs/signoff.csv`, the record that the release bars compare with, holds r19's figures, written with
+  `--record` by the frozen sign-off at f661b27 and the ECO's at e5bd925. No release run has compared with
+  it yet.
 - The plan's review rows DR15 to DR23 name further weaknesses of the floorplan and clock tree changes
   (`doc/design_review.rst`).
 - The closure stage splits a clock net over the slew limit, and its twins reach their loads 0.25 to
@@ -177,7 +174,7 @@ hence the lock; leave no other large run beside them.
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's variant |
 | `flow/` | Flow settings by stage and the Tcl scripts of each stage |
 | `scripts/` | The project's own checks and the layout picture |
-| `signoff/` | Sign-off configuration, locked limits and the open items |
+| `signoff/` | Sign-off configuration and locked limits (open items, when there are any, in `signoff/pending`) |
 | `doc/` | Plan (the specification), interface guide, integration notes, design review |
 | `runs/` | Run table and records |
 

@@ -69,7 +69,7 @@
       "+test=resets",
       "+test=handshake",
       "+test=scaling",
-      "+test=saturation",
+      "+test=saturation +verilator+rand+reset+1",
       "+test=settle",
       "+test=transient"
     ]

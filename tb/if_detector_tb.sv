@@ -65,7 +65,7 @@ module if_detector_tb;
 
   // Ports
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic [13:0] adc_a1_data = '0;
   logic [13:0] adc_a2_data = '0;
   logic [13:0] adc_b1_data = '0;
@@ -85,7 +85,7 @@ module if_detector_tb;
   wire         res_valid;
   logic        res_ready = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic [7:0]  ring_in_data = '0;
   logic        ring_in_frame = 1'b0;
   wire  [7:0]  ring_out_data;
@@ -127,6 +127,12 @@ module if_detector_tb;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // Start both resets high and assert them at time 0, so that a start of all ones is reset at once
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // Clocks
   real period_ns = 12.5;
@@ -926,8 +932,10 @@ module if_detector_tb;
       for (int i = 0; i < trim_count && i < LOG_SIZE; i++)
         if (trim_cycle[i] > lock_at && trim_cycle[i] <= result_at)
           outputs++;
-      // The result leaves within 2R of its last output from R = 256 on, so the count can't exceed the nominal there
-      check(outputs >= nominal - 1 && outputs <= nominal + (rate >= 256 ? 0 : 1),
+      // Every output that the sequencer counts has its trim pulse after the lock and before the result, so the
+      // count is never below the nominal. The result leaves within 2R of its last output from R = 256 on, so the
+      // count can't exceed the nominal there.
+      check(outputs >= nominal && outputs <= nominal + (rate >= 256 ? 0 : 1),
             $sformatf("%s: point %0d has %0d filter outputs from lock to result, T/2 + 2 + K + 2^m = %0d", what,
                       p, outputs, nominal));
     end
@@ -1901,6 +1909,8 @@ module if_detector_tb;
                 i == 1 ? "DR5: negative saturation of ratio 1" : "zero reference: weak, empty marker");
     overrange_case();
     ratio_span();
+    hold_case("floor_at", "FLOOR equal to bits [47:16] of abs(a1)^2: not weak");
+    hold_case("floor_over", "FLOOR one above bits [47:16] of abs(a1)^2: weak, empty marker");
   endtask
 
   // Ratios exact for references whose den has its top bit at every position, then saturation of each component

@@ -485,6 +485,15 @@ def main():
     hold_case("ovr_rev", 5, 0, fs8, CTRL_REVERSE, 0, 0, 0, [ovr], 1)
     ratio_span(fs8)
 
+    # floor: FLOOR equal to bits [47:16] of abs(a1)^2, then one above, both halves of FLOOR compared
+    edge = entry_of(tone(3000, 0.8), tone(3000, 0.0), tone(2200, -0.4), tone(5200, 1.9))
+    den = model.denominator(steady(edge, fs8, 0, 5)["a1"])
+    assert den >> 32 != 0 and (den >> 16) & 0xFFFF != 0xFFFF
+    _, beats = hold_case("floor_at", 5, 0, fs8, 0, 0, 0, den >> 16, [edge], 2)
+    assert all(beat[1] & 0x4 == 0 for beat in beats)
+    _, beats = hold_case("floor_over", 5, 0, fs8, 0, 0, 0, (den >> 16) + 1, [edge], 2)
+    assert all(beat[0] == 0x8000000080000000 and beat[1] & 0x4 for beat in beats)
+
     # settle: the new point's value after a fast lock at R = 256, T = 256
     settle = [entry_of(tone(3500, 0.1), tone(2000, 0.5), tone(1500, 0.7), tone(2500, -0.3)),
               entry_of(tone(3000, 0.4), tone(2000, 0.0), tone(2500, -1.2), tone(1000, 2.2)),

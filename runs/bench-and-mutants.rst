@@ -117,6 +117,55 @@ The leveling change of 75ef4d9 and the write sweep of 9ec88f0 left the result as
 caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with the same seven survivors. It
 took 25 minutes beside a 12-thread flow run.
 
+Three faults that every run passed
+----------------------------------
+
+Three one-line faults of the RTL passed every bench run of commit afeca72. The bench of commit 9000807
+fails on each, with the RTL unchanged. Each run was built with signoff's Verilator options on a copy of
+the RTL with one fault, and on the RTL as it is, where every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test that shows it
+     - Result on the fault
+   * - ``u_sequencer`` starts the count of settle outputs at 1 when it enters a state, so Settle times out
+       one output early
+     - The count of filter outputs from a step's lock to its point's first beat must reach
+       T/2 + 2 + min(K, TIMEOUT) + 2^m. One output fewer was allowed before, which no case needs, since
+       every output that the sequencer counts has its trim pulse after the lock and before the result
+     - ``sweep`` fails with 21 outputs of 22 (TIMEOUT 3), ``settle`` with 24 of 25 (TIMEOUT 6)
+   * - ``u_ratio`` never writes the clip marks of ratio 1's numerators (the step bound
+       ``STEP_SHIFT_LAST - 1``)
+     - Run ``saturation`` starts with every register and memory at one (``+verilator+rand+reset+1``). The
+       marks have no reset, so a mark that is never written keeps its power-up value of one and tags every
+       ratio-1 beat as saturated
+     - ``saturation`` fails at its first ratio-1 beat, with tag 3 for 1
+   * - ``u_ratio`` compares FLOOR's high half as 17 bits (``floor_copy[31:15]``)
+     - Cases ``floor_at`` and ``floor_over`` of run ``saturation`` set FLOOR to bits [47:16] of abs(a1)^2,
+       which is not weak, and to one above, which is weak and returns the empty marker. The low halves of
+       FLOOR and abs(a1)^2 decide both
+     - ``saturation`` fails at ``floor_at`` with the weak tag and the empty marker
+
+From a start of zeros no output shows the second fault. A numerator that clips at 33 bits means a ratio
+of at least 256 in magnitude, because the normalized divisor is below 2^24 and its reciprocal at least
+2^24. The scaled ratio then saturates too, and its own mark tags the beat. The bench starts both reset
+pins high and asserts them at time 0, because an asynchronous reset that starts low makes no edge in
+simulation and would leave the registers at their start values until the first clock edge.
+
+``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` at 9000807 passed all
+five groups. The bench passed 16 of 16 items in 26 s. Coverage reached 98.45% of lines and 96.5% of
+branches. Mutants caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%). Six
+survivors are those of the draw on the pipelined ratio unit. The seventh of that draw,
+``u_sequencer.hold_mode`` never reset, was found equivalent by the prover in this run and replaced by a
+mutant that was caught. ``signoff run signoff/if_detector.toml --only gatesim`` at 9000807 passed all
+twelve runs on the netlist that ``make synth`` built from the same RTL, each from three random starts and
+from all ones. The command adds its start arguments after the run's, so they replace the saturation run's
+start of ones there. The final netlists
+of r19 and of its kit-update ECO were not in this checkout, and gatesim on them has not been run with
+this bench.
+
 Known weaknesses of the bench
 -----------------------------
 
@@ -128,3 +177,8 @@ Known weaknesses of the bench
   the ``level`` run aims its writes, so clock-phase variety comes only from the reset sweeps and those.
 * Ratios of a turning reference are checked to 1/64 of their magnitude, because their exact value depends
   on the decimation phase.
+* Only run ``saturation`` starts from all ones, and the other runs start from zeros. No RTL run starts
+  from random values. Where a reset synchronizer's output starts low, its reset makes no edge in
+  simulation, the registers behind it keep their random values until the first clock edge, and the bench's
+  checks during reset fail (run ``saturation`` by hand from random values with seed 7). signoff's gatesim runs the netlists from random
+  starts.

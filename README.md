@@ -20,6 +20,12 @@ signoff/if_detector_eco.toml` gave **SIGNOFF PASS** for `if_detector_eco` (30 gr
 the kit-update ECO built on that database (`make eco` at 3e81d88). Every own check passed on each, and
 no sign-off item is pending (there is no `signoff/pending`).
 
+The bench has gained three tests since, at commit 9000807, with no RTL change: an exact lower bound on
+the outputs that a point takes, a start of all ones in the saturation run, and FLOOR at the edge of the
+weak mark (`runs/bench-and-mutants.rst`). At that commit signoff's lock, design, bench, coverage and
+mutant groups pass, and gatesim passes on the synthesized netlist. Gatesim on the final netlists of r19
+and its ECO has not been run with the new bench.
+
 Release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before 75ef4d9, was signed off under
 signoff's release bars in runs rel8 and rel9 (`runs/r17-release.rst`, `runs/r18-clean-clone.rst`); the
 table gives its figures beside r19's.
@@ -48,7 +54,7 @@ with its run and commit. The release 1.2 column gives rel8's at commit 2ee9e3f o
 | SRAM clock within 0.3 ns of its registers | met on every read port, worst -0.162 ns (capture, averaging buffer 0) and +0.224 ns (launch, averaging buffer 3) at ss (`scripts/sram_clock_skew.py`, r19) | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss (`scripts/sram_clock_skew.py`) |
 | Hold buffers under 8% of cell area | 0.83% (`scripts/hold_buffers.py`, r19) | 0.80% (`scripts/hold_buffers.py`) |
 | Coverage 90% of lines and branches | 98.45% of lines, 96.5% of branches (signoff coverage, r19) | 98.4% of lines, 96.5% of branches (signoff coverage) |
-| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19) | 86.7% and 85.0% (signoff mutants) |
+| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19); 86.7% and 90.0% with the bench of 9000807 (signoff mutants at 9000807) | 86.7% and 85.0% (signoff mutants) |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 7.4 ps at ss, 6.3 at tt, 4.7 at ff over 750 arcs each (`make views_check`, r19) | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
 | Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | met: 5,869 replaced, 108 changed beyond them (0.12%); setup +0.339 ns at ss and hold +0.057 ns at ff (signoff slack); port skew 0.263 ns at ss; clock slew 126 ps at tt; worst slew 0.160 ns at ss, no slew or capacitance miss; DRC and LVS clean; 185.8 mW, IR drop 0.44%; SIGNOFF PASS, 30 groups; every own ECO check passed (SRAM clock skew -0.172 ns, hold buffers 0.91%, views 5.4 ps) (r19 ECO, built at 3e81d88, signed off at e5bd925, `doc/kit_update.rst`) | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 
@@ -90,8 +96,11 @@ No sign-off item is pending. The project's own weaknesses follow.
 - The write sweep sees every mix of two leveling settings but one: an update that took the old lowest
   trim with the new highest would give the same word as the old setting at a step of -1
   (`runs/leveling-writes.rst`).
-- Seven mutants survive the bench, within the bars; `runs/bench-and-mutants.rst` gives each with its
-  reason.
+- Six mutants survive the bench of 9000807, within the bars; `runs/bench-and-mutants.rst` gives each
+  with its reason.
+- One fault of the ratio unit, clip marks of ratio 1 that are never written, shows only from a start in
+  which a mark is one, so only the saturation run, which starts from all ones, can catch it. No RTL run
+  starts from random values (`runs/bench-and-mutants.rst`).
 - In a clone outside the project's own folder signoff's lock check has nothing to compare (N/A in rel3
   to rel8 and in r19); `signoff lock` in the project's folder passes.
 - The setup margin for the kit update with met1 to met3 capacitance raised by 12% is thin: +0.131 ns at

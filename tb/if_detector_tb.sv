@@ -936,7 +936,7 @@ module if_detector_tb;
       // count is never below the nominal. The result leaves within 2R of its last output from R = 256 on, so the
       // count can't exceed the nominal there.
       check(outputs >= nominal && outputs <= nominal + (rate >= 256 ? 0 : 1),
-            $sformatf("%s: point %0d has %0d filter outputs from lock to result, T/2 + 2 + K + 2^m = %0d", what,
+            $sformatf("%s: point %0d has %0d filter outputs from lock to result, T/2 + 2 + Settle + 2^m = %0d", what,
                       p, outputs, nominal));
     end
   endtask

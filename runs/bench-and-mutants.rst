@@ -154,8 +154,9 @@ of at least 256 in magnitude, because the normalized divisor is below 2^24 and i
 pins high and asserts them at time 0, because an asynchronous reset that starts low makes no edge in
 simulation and would leave the registers at their start values until the first clock edge.
 
-``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` at 9000807 passed all
-five groups. The bench passed 16 of 16 items in 26 s. Coverage reached 98.45% of lines and 96.5% of
+``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` passed all five groups
+at 9000807, and with the same figures at 9a51162, which changes one failure message of the bench. The
+bench passed 16 of 16 items in 26 s at 9000807. Coverage reached 98.45% of lines and 96.5% of
 branches. Mutants caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%). Six
 survivors are those of the draw on the pipelined ratio unit. The seventh of that draw,
 ``u_sequencer.hold_mode`` never reset, was found equivalent by the prover in this run and replaced by a
@@ -164,7 +165,8 @@ twelve runs on the netlist that ``make synth`` built from the same RTL, each fro
 from all ones. The command adds its start arguments after the run's, so they replace the saturation run's
 start of ones there. The final netlists
 of r19 and of its kit-update ECO were not in this checkout, and gatesim on them has not been run with
-this bench.
+this bench. ``make ci`` at 9000807 passed in 12 minutes in the project's folder, not through ``.ci/run``
+in a clean clone.
 
 Known weaknesses of the bench
 -----------------------------

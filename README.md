@@ -23,7 +23,8 @@ no sign-off item is pending (there is no `signoff/pending`).
 The bench has gained three tests since, at commit 9000807, with no RTL change: an exact lower bound on
 the outputs that a point takes, a start of all ones in the saturation run, and FLOOR at the edge of the
 weak mark (`runs/bench-and-mutants.rst`). At that commit signoff's lock, design, bench, coverage and
-mutant groups pass, and gatesim passes on the synthesized netlist. Gatesim on the final netlists of r19
+mutant groups pass, and gatesim passes on the synthesized netlist. The first five pass again at 9a51162,
+which changes one failure message of the bench. Gatesim on the final netlists of r19
 and its ECO has not been run with the new bench.
 
 Release 1.2 (commit 2ee9e3f, tag `v1.2`), on the leveling RTL before 75ef4d9, was signed off under
@@ -54,7 +55,7 @@ with its run and commit. The release 1.2 column gives rel8's at commit 2ee9e3f o
 | SRAM clock within 0.3 ns of its registers | met on every read port, worst -0.162 ns (capture, averaging buffer 0) and +0.224 ns (launch, averaging buffer 3) at ss (`scripts/sram_clock_skew.py`, r19) | met on every read port: worst -0.291 ns at ss on port 0; port 1 of the NCO table -0.163 to +0.009 ns (capture) and -0.126 to -0.075 ns (launch) at ss (`scripts/sram_clock_skew.py`) |
 | Hold buffers under 8% of cell area | 0.83% (`scripts/hold_buffers.py`, r19) | 0.80% (`scripts/hold_buffers.py`) |
 | Coverage 90% of lines and branches | 98.45% of lines, 96.5% of branches (signoff coverage, r19) | 98.4% of lines, 96.5% of branches (signoff coverage) |
-| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19); 86.7% and 90.0% with the bench of 9000807 (signoff mutants at 9000807) | 86.7% and 85.0% (signoff mutants) |
+| Mutants 85% over all modules, 70% in control | 86.7% and 85.0% (signoff mutants, r19); 86.7% and 90.0% with the bench of 9000807 (signoff mutants at 9000807 and 9a51162) | 86.7% and 85.0% (signoff mutants) |
 | Hand-off views match the block's timing within 20 ps | met, largest difference 7.4 ps at ss, 6.3 at tt, 4.7 at ff over 750 arcs each (`make views_check`, r19) | met, largest difference 6.6 ps at ss, 5.2 at tt, 4.3 at ff over 750 arcs each (`make views_check`) |
 | Kit-update ECO: every target on the updated kit, no withdrawn instance, under 8% changed beyond the replacements | met: 5,869 replaced, 108 changed beyond them (0.12%); setup +0.339 ns at ss and hold +0.057 ns at ff (signoff slack); port skew 0.263 ns at ss; clock slew 126 ps at tt; worst slew 0.160 ns at ss, no slew or capacitance miss; DRC and LVS clean; 185.8 mW, IR drop 0.44%; SIGNOFF PASS, 30 groups; every own ECO check passed (SRAM clock skew -0.172 ns, hold buffers 0.91%, views 5.4 ps) (r19 ECO, built at 3e81d88, signed off at e5bd925, `doc/kit_update.rst`) | 5,919 replaced, 0.14% changed beyond them; setup +0.252 ns at ss, hold +0.062 ns at ff, no slew or capacitance miss, clock slew 121 ps, DRC and LVS clean, 185 mW, IR drop 0.44%; SIGNOFF PASS under the release bars; every own ECO check passed (SRAM clock skew -0.299 ns, hold buffers 0.87%, views 7.4 ps at ss) (eco8, `doc/kit_update.rst`) |
 

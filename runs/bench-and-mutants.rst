@@ -117,12 +117,11 @@ The leveling change of 75ef4d9 and the write sweep of 9ec88f0 left the result as
 caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with the same seven survivors. It
 took 25 minutes beside a 12-thread flow run.
 
-Three faults that every run passed
-----------------------------------
+Three one-line faults
+---------------------
 
-Three one-line faults of the RTL passed every bench run of commit afeca72. The bench of commit 9000807
-fails on each, with the RTL unchanged. Each run was built with signoff's Verilator options on a copy of
-the RTL with one fault, and on the RTL as it is, where every run passes.
+Each of the three faults below fails a run of the bench at commit 9000807, and the RTL as it is passes
+every run. The bench was built with signoff's Verilator options on a copy of the RTL with one fault.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +132,8 @@ the RTL with one fault, and on the RTL as it is, where every run passes.
    * - ``u_sequencer`` starts the count of settle outputs at 1 when it enters a state, so Settle times out
        one output early
      - The count of filter outputs from a step's lock to its point's first beat must reach
-       T/2 + 2 + min(K, TIMEOUT) + 2^m. One output fewer was allowed before, which no case needs, since
-       every output that the sequencer counts has its trim pulse after the lock and before the result
+       T/2 + 2 + min(K, TIMEOUT) + 2^m, with no margin below it, since every output that the sequencer
+       counts has its trim pulse after the lock and before the result
      - ``sweep`` fails with 21 outputs of 22 (TIMEOUT 3), ``settle`` with 24 of 25 (TIMEOUT 6)
    * - ``u_ratio`` never writes the clip marks of ratio 1's numerators (the step bound
        ``STEP_SHIFT_LAST - 1``)
@@ -154,19 +153,18 @@ of at least 256 in magnitude, because the normalized divisor is below 2^24 and i
 pins high and asserts them at time 0, because an asynchronous reset that starts low makes no edge in
 simulation and would leave the registers at their start values until the first clock edge.
 
-``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` passed all five groups
-at 9000807, and with the same figures at 9a51162, which changes one failure message of the bench. The
-bench passed 16 of 16 items in 26 s at 9000807. Coverage reached 98.45% of lines and 96.5% of
-branches. Mutants caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%). Six
-survivors are those of the draw on the pipelined ratio unit. The seventh of that draw,
-``u_sequencer.hold_mode`` never reset, was found equivalent by the prover in this run and replaced by a
-mutant that was caught. ``signoff run signoff/if_detector.toml --only gatesim`` at 9000807 passed all
-twelve runs on the netlist that ``make synth`` built from the same RTL, each from three random starts and
-from all ones. The command adds its start arguments after the run's, so they replace the saturation run's
-start of ones there. The final netlists
-of r19 and of its kit-update ECO were not in this checkout, and gatesim on them has not been run with
-this bench. ``make ci`` at 9000807 passed in 12 minutes in the project's folder, not through ``.ci/run``
-in a clean clone.
+``signoff run signoff/if_detector.toml --only lock,design,bench,coverage,mutants`` passed all five groups at
+9000807, and with the same figures at 9a51162, which changes one failure message of the bench. The bench
+passed 16 of 16 items in 26 s at 9000807. Coverage reached 98.45% of lines and 96.5% of branches. Mutants
+caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%). Six survivors are those of the
+draw on the pipelined ratio unit. The seventh of that draw, ``u_sequencer.hold_mode`` never reset, was found
+equivalent by the prover in this run and replaced by a mutant that was caught. ``signoff run
+signoff/if_detector.toml --only gatesim`` at 9000807 passed all twelve runs on the netlist that ``make
+synth`` built from the same RTL, each from three random starts and from all ones. The command adds its start
+arguments after the run's, so they replace the saturation run's start of ones there. The final netlists of
+r19 and of its kit-update ECO were not in this checkout, and gatesim on them has not been run with this
+bench. ``make ci`` at 9000807 passed in 12 minutes in the project's folder, not through ``.ci/run`` in a
+clean clone.
 
 Known weaknesses of the bench
 -----------------------------
